@@ -1,0 +1,532 @@
+Almada-TSDF specification
+=========================
+
+Almada-TSDF fuses triangulated points from the two cameras of a fringe-projection
+scanner head into a truncated signed-distance (TSDF) volume held in on-chip SRAM.
+It is one flat block, ``almada_tsdf``, in IHP SG13G2, clocked at 120 MHz. Points
+arrive from the head's stream hub on two 64-bit valid/ready ports, one for each
+camera. Each camera's voxelizer turns a point into up to four weighted distance
+updates along that camera's optical axis, the router spreads them over ``BANKS``
+memory banks, and one update lane for each bank folds them into its SRAM by
+read-modify-write. A 48-bit brick port pages the volume in and out, and an
+AXI4-Lite register file holds the configuration and the counters.
+
+This document is the specification. Ports and registers, with every outcome that
+you can observe at them, are in :doc:`interface`. The review of this plan is in
+:doc:`design_review`.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Banks (top-level parameter ``BANKS``)
+     - 10 to 14, set to 12 (see `Bank count`_)
+   * - Volume
+     - 2 x ``BANKS`` voxels in x, 32 in y, 16 in z
+   * - Memory per bank
+     - one RM_IHPSG13_1P_512x64_c2_bm_bist, 512 words of 48 used bits
+   * - Voxels per bank
+     - 1,024, stored in pairs
+   * - Queue depth (parameter ``QUEUE_DEPTH``)
+     - 8 entries per bank
+   * - Core clock ``clk_core``
+     - 8.333 ns (120 MHz)
+   * - Register clock ``clk_reg``
+     - 16.666 ns, divided by two from ``clk_core`` outside the block
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - Point coordinates x, y, z
+     - signed 16-bit integers, in coordinate units
+   * - ``ORIGIN_X``, ``ORIGIN_Y``, ``ORIGIN_Z``
+     - signed 16-bit integers, in coordinate units
+   * - ``VOXEL_SHIFT`` (s)
+     - unsigned, 0 to 11; the voxel edge is 2^s coordinate units
+   * - ``TRUNC_RECIP`` (R)
+     - unsigned 16-bit, 4 integer and 12 fraction bits (0x1000 is 1.0);
+       voxel edge over truncation distance
+   * - Fraction f along the camera's axis
+     - unsigned 12-bit, 0 integer and 12 fraction bits
+   * - Distance d
+     - signed 16-bit, 12 fraction bits, in units of the truncation distance
+       (4,096 is one truncation distance, full scale -32,768 to 32,767)
+   * - Weight w
+     - unsigned 6-bit, 0 (empty) to 63
+   * - Factor F
+     - unsigned 16-bit, 15 fraction bits (0x8000 is 1.0)
+
+Points
+------
+
+A point word holds x in bits 15:0, y in 31:16 and z in 47:32, all signed, the
+confidence in bits 49:48 and the capture sequence in bits 57:50. Bits 63:58 are
+ignored.
+
+Each camera's sequence numbers rise, modulo 256, along its own stream. A capture
+is a run of points with one sequence number. Sequence a is older than sequence b
+when (b - a) mod 256 lies in 1 to 127. Two equal sequences are neither older nor
+younger. The hub must never have points in the block whose sequences differ by
+128 or more.
+
+A point of confidence 0 is accepted and dropped. Otherwise each of its updates
+carries the confidence as its weight, 1 to 3.
+
+Voxelization
+------------
+
+Each camera has its own voxelizer. Camera 0 looks along +z and camera 1 along +y.
+The voxelizer works with the core's copy of the configuration (see
+`Configuration apply`_).
+
+1. Subtract the origin: dx = x - ``ORIGIN_X`` as a signed 17-bit value, and dy, dz
+   alike.
+2. Shift: ix = dx >>> s (arithmetic, toward minus infinity), and iy, iz alike.
+3. Range check: the point's own voxel is inside when 0 <= ix < 2 x ``BANKS``,
+   0 <= iy < 32 and 0 <= iz < 16. A point whose own voxel is outside, or whose
+   confidence is 0, is dropped and counted in ``POINTS_DROPPED``.
+4. Fraction along the axis (dz for camera 0, dy for camera 1):
+   f = (d mod 2^s) x 2^(12 - s), a 12-bit value. With s = 0, f = 0.
+5. Multiply once: P = (f - 2048) x R, signed, with 24 fraction bits, and
+   base = floor(P / 4096).
+6. Four updates, for k = -1, 0, +1 and +2: the voxel at index i + k along the
+   camera's axis (the other two indices are the point's), with distance
+   d_k = clip(base - k x R) to -32,768 ... 32,767. Update k is dropped when its
+   axis index lies outside the volume. Update 0 never does.
+
+The value of update k is (f - k - 0.5) x R truncation distances, so voxels
+between the camera and the surface are positive. Update -1 is nearest the camera.
+
+Bank mapping
+------------
+
+Voxels are stored in pairs along x. The pair index is u = ix >> 1, from 0 to
+``BANKS`` - 1, and ``half`` = ix[0] selects the voxel within the word.
+
+* bank = (u + iy + iz) mod ``BANKS``
+* word address = {iz[3:0], iy[4:0]}, 9 bits
+
+The four updates of one point step along y or z, so they fall in four consecutive
+banks (modulo ``BANKS``) and never share a bank. No camera looks along x, because
+x is the pairing axis.
+
+A word holds voxel 0 (``half`` = 0) in bits 23:0 and voxel 1 in bits 47:24. A
+voxel holds the distance in bits 15:0, the weight in bits 21:16 and the camera
+mask in bits 23:22 (bit 22 for camera 0, bit 23 for camera 1).
+
+Update arithmetic
+-----------------
+
+A lane folds an update (half h, distance d_in, weight w_in from 1 to 3, camera c)
+into the word that it reads. With the stored voxel (d_old, w_old, m_old):
+
+* sum = w_old + w_in, from 1 to 66
+* F = floor(w_in x 32768 / sum), so F is exactly 0x8000 when w_old = 0
+* diff = d_in - d_old, signed 17-bit
+* S = d_old x 32768 + diff x F, signed, 15 fraction bits
+* revision A: d_new = floor(S / 32768), which drops the fraction bits
+* revision B: d_new = S / 32768 rounded to nearest, ties away from zero
+* w_new = min(sum, 63)
+* m_new = m_old OR (1 << c)
+
+The other voxel of the word is written back unchanged. F never exceeds 1, so
+d_new lies between d_old and d_in in both revisions and the distance never
+overflows. No saturation logic is built for it. For an empty voxel F is exactly
+1, so the first update stores d_in exactly. The weight saturates at 63 and keeps
+its factor from the unsaturated sum.
+
+Worked cases, each a model test:
+
+.. list-table::
+   :header-rows: 1
+
+   * - d_old, w_old
+     - d_in, w_in
+     - S / 32768
+     - Revision A
+     - Revision B
+   * - 10, 1
+     - -3, 1
+     - 3.5
+     - 3
+     - 4
+   * - 3, 1
+     - -10, 1
+     - -3.5
+     - -4
+     - -4
+   * - -1, 1
+     - 0, 3
+     - -0.25
+     - -1
+     - 0
+   * - anything, 0
+     - 700, 2
+     - 700
+     - 700
+     - 700
+
+Revision B is built into revision A's hardware as a change of about ten cells a
+lane (see `Revision B rounding`_).
+
+Data flow and latencies
+-----------------------
+
+The core is one pipeline per camera up to the router, then one queue and one
+lane per bank. Every latency below is fixed in the first RTL release and kept by
+every later one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Register
+     - Job
+   * - Skid
+     - two entries
+     - registered ``ready`` at the point port
+   * - V1
+     - voxelizer stage 1
+     - origin subtract, shift, fraction, range and confidence check
+   * - V2
+     - voxelizer stage 2
+     - multiply, bank sum
+   * - V3
+     - voxelizer stage 3
+     - four distances, banks, addresses and in-volume flags
+   * - Head
+     - router
+     - waits for its banks; one head a camera
+   * - Transport
+     - one register a bank
+     - carries a granted update from the router to its queue
+   * - Queue
+     - ``QUEUE_DEPTH`` entries a bank
+     - update FIFO
+   * - Lane R, A, B
+     - three stages
+     - SRAM read, select and factor, multiply-add and write
+
+From the skid to the head, each stage holds its point until the next stage takes
+it, and takes a new point at an edge where it is empty or its point leaves. A
+point accepted at the port at edge e can be in V1 at e+1, V2 at e+2, V3 at e+3
+and the head at e+4. A dropped point leaves V3 at the next edge without entering
+the head. It is counted then.
+
+A head that advances at edge g writes its updates into the transport registers
+at g, and they enter their queues at g+1. A lane can issue an entry from edge
+g+2 on.
+
+Accept loop
+-----------
+
+Each camera has one head. A head holds one point with up to four updates, so up
+to four target banks. In every cycle the router decides, from registers only,
+which heads advance.
+
+1. Order: a head is blocked while the other camera holds an older point anywhere
+   in the block (its skid entries, V1, V2, V3 or its head), dropped points
+   included.
+2. Contention: a bank that both heads target while neither is blocked is
+   contested. Both heads then carry equal sequences. One flag, ``tie_owner``,
+   for all banks, names the camera that wins every contested bank. It is 0 after
+   reset and toggles at an edge where there is a contested bank and its winner
+   advances.
+3. Space: the router keeps a credit count for each bank, the number of entries
+   granted to it and not yet seen popped. It adds one at each grant and takes one
+   a cycle after the lane pops, when the lane's registered pop reaches the
+   router. A bank has space while its count is below ``QUEUE_DEPTH``.
+4. A head advances when it is valid, not blocked, and every bank that it targets
+   has space and is either uncontested or won. All four updates then enter the
+   transport registers at the same edge. Both heads can advance at one edge when
+   their banks are disjoint.
+
+Points of equal sequence from the two cameras may therefore enter one bank in
+either order. Each bank keeps the two cameras in sequence order otherwise.
+Neither camera starves: after a contested grant the other camera wins the next.
+
+Update lane
+-----------
+
+A block-wide ``phase`` register is 0 in the first cycle after the core reset ends
+and toggles every cycle. A lane issues at most one update every two cycles, and
+only at an edge that ends a cycle with ``phase`` 0. Reads therefore fall on those
+edges and writes on the others, and the single SRAM port never sees both at once.
+
+An update issued at edge t is read from the SRAM at t. The read data is
+registered at t+1 (stage R). Stage A selects the word, picks the voxel, subtracts
+and looks up the factor, and is registered at t+2. Stage B does the multiply-add
+and builds the word, which is written into the SRAM and into the forwarding
+register at t+3.
+
+An update issued two cycles after a same-word predecessor reads the SRAM before
+that predecessor's write, so stage A takes the whole word from the forwarding
+register instead. The forwarding register holds the word written at the previous
+edge, with its address. An update issued four or more cycles after a same-word
+predecessor reads the SRAM after that write. Stage A and stage B therefore form
+the two-cycle lane loop.
+
+The SRAM's read data comes 6.4 ns after the clock at the slow corner, so it is
+registered straight from the macro pins, and stage A starts from that register.
+
+Revision B rounding
+-------------------
+
+Revision A computes S in a radix-4 Booth multiplier with a 4-2 compressor tree,
+after "Reconfigurable Multi-Precision Multipliers for Energy-Efficient CNN
+Acceleration", section 3.1, without its precision modes. The tree adds d_old as an
+addend row and a rounding-bias row over the 15 fraction columns. The bias row
+holds the net ``round_bias`` in columns 0 to 13 and 0 in column 14. The final
+adder's integer part is a carry-select adder whose select is the net
+``round_select``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Revision A
+     - Revision B
+   * - ``round_bias``
+     - tied low
+     - tied high, a bias of one half minus one LSB
+   * - ``round_select``
+     - carry out of the fraction part
+     - that carry, or (fraction all ones and the non-incremented integer sum
+       non-negative)
+
+The two terms of revision B's select never hold together, so one increment
+serves. Both nets keep their names through synthesis and layout. The ECO takes
+its cells from a spare-cell cluster beside each lane's final adder. The ID
+register's revision field changes in the same ECO.
+
+Queues and credits
+------------------
+
+Each bank queue is a FIFO of ``QUEUE_DEPTH`` entries of 29 bits: word address
+(9), ``half`` (1), distance (16), weight (2) and camera (1). A lane pops the head
+entry at the edge where it issues it. The lane registers its pop, and the router
+sees that register one cycle later, so a bank's credit count is never below its
+queue's occupancy.
+
+Configuration apply
+-------------------
+
+The core keeps its own copy of ``VOXEL_SHIFT``, the three origins and
+``TRUNC_RECIP``, and every point uses one copy throughout.
+
+1. Software writes the registers, then writes 1 to ``CTRL.APPLY``. The bit reads
+   1 until the core acknowledges.
+2. The core holds both point ports off: ``pt0_ready`` and ``pt1_ready`` fall at the
+   next edge.
+3. The core waits until both ``ready`` outputs have been low for a whole cycle and
+   the skids, voxelizers and heads are empty. Queues and lanes may still be busy,
+   because they no longer read the configuration.
+4. In a cycle in which the request is still set, the core copies the registers
+   and raises its acknowledge. The register file then clears ``CTRL.APPLY``, the
+   core drops its acknowledge, and the ports are released.
+
+An apply under full traffic therefore completes in bounded time: the heads drain
+into queues that lanes empty at one entry every two cycles, so 64 core cycles
+from the write of ``CTRL.APPLY`` cover every case at 10 to 14 banks. When the core reset ends, the core copies the
+registers before ``pt0_ready`` or ``pt1_ready`` first rises. A register reset alone
+clears a pending apply and leaves the core's copy and its traffic alone.
+
+Page operations
+---------------
+
+The brick engine runs one page operation at a time, requested by writing
+``CTRL.START`` with ``CTRL.PAGE_OP``: out (read only), in (write only) or swap
+(read, then write, each word).
+
+1. The core holds both point ports off, like an apply.
+2. It starts once both ``ready`` outputs have been low for a whole cycle and the
+   skids, voxelizers, heads, queues and lanes are all empty.
+3. It visits word address 0 in banks 0 to ``BANKS`` - 1, then address 1, and so
+   on: beat i is address i div ``BANKS`` in bank i mod ``BANKS``, from 0 to
+   512 x ``BANKS`` - 1. At most one word moves each cycle, so a bank is touched at
+   most once every ``BANKS`` cycles.
+4. The ports stay held until the last beat, then the core acknowledges.
+
+Beat 0 of a page out or swap carries ``brk_out_first``. A page in or swap discards
+incoming beats until one carries ``brk_in_first``, which is beat 0. This realigns
+the two sides after a core reset has cut a page short. A start written while an
+operation runs, or while the core is in reset, is refused and flagged in
+``STATUS.REFUSED``. An apply and a page request that are both pending are served
+apply first.
+
+The SRAMs are not initialized. Page a volume in (zeros for an empty one) before
+fusing.
+
+Counters
+--------
+
+The three counters count in the core domain, because the lanes together write up
+to six words a core cycle. The register file reads them as synchronous data.
+``POINTS_ACCEPTED`` counts handshakes on both point ports, ``POINTS_DROPPED`` counts
+points dropped at V3 (confidence 0 or own voxel outside), and ``UPDATES_WRITTEN``
+counts lane writes to the SRAMs. Page operations are not counted. Each wraps at
+2^32 and is cleared only by the core reset.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk_core``
+     - 8.333 ns
+     - everything but the register file
+   * - ``clk_reg``
+     - 16.666 ns
+     - ``axil_regs``
+
+``clk_reg`` is divided from ``clk_core`` outside the block, and its rising edges
+coincide with every other rising edge of ``clk_core`` at the pins. Paths between
+the two are timed as synchronous. The ``clk_reg`` tree is built to the insertion
+delay of the ``clk_core`` tree at the register file, and the constraints keep a
+pin-skew allowance on every path between the clocks (see :doc:`integration`).
+
+Each domain has its own active-low reset, ``rst_core_n`` and ``rst_reg_n``. Each
+passes through a two-stage synchronizer (``reset_sync``) in both directions, so
+both its assertion and its release take effect at a clock edge of its own
+domain, two edges after the pin changes. Hold a reset pin low for at least four
+cycles of its clock, with the clocks running. No port accepts a transfer while the
+logic behind it is in reset.
+
+A core reset alone clears the skids, voxelizers, router, queues, lanes, brick
+engine, counters and control, drops ``pt0_ready``, ``pt1_ready``, ``brk_in_ready``
+and ``brk_out_valid``, and aborts a page operation. The SRAMs keep their contents,
+and each word holds either its old value or a completed update. A pending apply
+stays pending and is served after the reset. A pending page request is cleared.
+
+A register reset alone returns the registers to their reset values and clears a
+pending apply or page request, and the AXI4-Lite port accepts nothing until it
+ends. A page operation that is running completes.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - as above
+   * - ``shift``
+     - 1
+     - 1
+     - both pins driven in phase at 25 MHz (40 ns)
+
+Every flop is a scan flop on one of 16 chains (``scan_in[15:0]``,
+``scan_out[15:0]``), and no chain mixes the two clocks. ``test_mode`` bypasses the
+reset synchronizers. Register groups are clock-gated through ``clock_gate``, whose
+test enable is ``scan_en``.
+
+Bank count
+----------
+
+``BANKS`` is chosen after the first synthesis so that the synthesized logic cells
+(buffers and ties aside) come nearest 31,000. The result is in the runs table.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.6 to 1, long edge north, whose core is sized so
+that the synthesized cells before scan plus the macros fill 52% of it. The macros
+stand in two columns against the core's west and east edges, each with
+ceil(``BANKS`` / 2) macros, long edge east to west, facing their lane channels in
+pairs. The spine between the columns holds the voxelizers under their north pins,
+the router and the brick engine. Each lane lies in its channel against its
+macro's pins. Signals route on Metal2 to Metal5, and only Metal5 crosses a macro.
+The grid has Metal1 rails, Metal5 stripes east to west and TopMetal1 stripes north
+to south with the supply pins. TopMetal2 stays empty for the chip.
+
+Verification
+------------
+
+The Python model in ``model/`` is the reference for every number above. The
+top-level testbench in ``tb/`` checks the design from its ports, and its scoreboard
+reads the volume back through the brick port. Two Murphi models in ``model/murphi``
+check the accept protocol and one lane's pipeline before the RTL.
+
+Units
+-----
+
+Every unit of the core takes ``clk_core``, the synchronized core reset and
+``scan_en`` (the test enable of its clock gates). Flops clear asynchronously on the
+synchronized reset, whose assertion and release are both synchronous.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Contents
+   * - ``point_skid``
+     - 2
+     - two-entry skid buffer with a registered ``ready``; exports both entries'
+       valid and sequence for the order check
+   * - ``voxelizer``
+     - 2
+     - V1 to V3, one ``booth_mul_add``; exports each stage's valid and sequence;
+       gives the router one point with four updates, each with its own valid,
+       bank, address, ``half`` and distance, and a one-hot bank mask
+   * - ``bank_router``
+     - 1
+     - heads, order check, ``tie_owner``, credit counters, grants and the
+       transport registers
+   * - ``bank_queue``
+     - ``BANKS``
+     - FIFO, written from the transport register, popped by its lane
+   * - ``update_lane``
+     - ``BANKS``
+     - issue, stages R, A and B, forwarding register, factor table, one
+       ``booth_mul_add`` and one ``voxel_sram``; lends its SRAM port and its read
+       register to the brick engine during a page operation
+   * - ``booth_mul_add``
+     - ``BANKS`` + 2
+     - radix-4 Booth array, 4-2 compressor tree with addend and bias rows,
+       fraction adder and carry-select integer adder
+   * - ``brick_engine``
+     - 1
+     - page out, in and swap; a small output FIFO for back-pressure
+   * - ``core_control``
+     - 1
+     - point-port hold, drain detection, configuration copy, apply and page
+       handshakes with the register file, ``phase``, counters
+   * - ``axil_regs``
+     - 1
+     - AXI4-Lite slave and register file on ``clk_reg``
+   * - ``voxel_sram``
+     - ``BANKS``
+     - wrapper of RM_IHPSG13_1P_512x64_c2_bm_bist: bits 8 to 55 used with the two
+       voxels interleaved, other write-mask bits low, ``A_DLY`` high, BIST inputs
+       tied off
+   * - ``clock_gate``
+     - many
+     - wrapper of sg13g2_slgcp_1, test enable ``scan_en``
+   * - ``reset_sync``
+     - 2
+     - two-stage synchronizer of one reset, bypassed by ``test_mode``
+
+Signals between the register file and the core are levels. The core samples
+``apply_req`` and ``page_req`` and answers with ``apply_ack`` and ``page_ack``, which
+it holds until the request falls. The register file clears a request when it sees
+the acknowledge, and clears a pending page request while ``core_ready`` is low.

@@ -1,0 +1,20 @@
+# Tool commands
+
+THREADS ?= 8
+
+# Synthesis
+SYNTH = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+
+# Place and route
+PNR = laypnr -exit
+
+# Pictures
+IMAGE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+
+# Simulation and equivalence
+SIM = poppy sim
+EQUIV = eqcheck --config
+
+# Sign-off
+SIGNOFF = signoff

@@ -1,0 +1,79 @@
+# Flow targets
+
+SYNTH_DIR ?= build/synth
+FLOW_DIR ?= build/flow
+FLOW_NETLIST ?= $(SYNTH_DIR)/almada_tsdf.v
+SDC_FILES = constraints/almada_tsdf.sdc
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_THREADS=$(THREADS)
+FLOW_COMMON = flow/settings.tcl flow/flow.mk tools/tools.mk
+
+.PHONY: synth floorplan place picture check-floorplan check-floorplan-bad early FORCE
+
+# Redo a stage only when the content of its inputs changes
+# The stamp holds the command and the inputs' sha256 sums. It is rewritten only after the stage
+# succeeds, so a failed or interrupted stage runs again next time.
+# $(1) is the stamp, $(2) the inputs, $(3) the output that must exist, $(4) the command.
+define content_stage
+	@mkdir -p $(dir $(1))
+	@{ echo '$(4)'; sha256sum $(2); } > $(1).new
+	@if [ -f $(3) ] && cmp -s $(1).new $(1); then \
+		echo "$(notdir $(1)): inputs unchanged"; \
+		rm $(1).new; \
+	else \
+		echo "$(notdir $(1)): running"; \
+		start=$$(date +%s); \
+		$(4) && mv $(1).new $(1) && echo "$(notdir $(1)): done in $$(( $$(date +%s) - start )) s"; \
+	fi
+	@test -f $(1)
+endef
+
+# Synthesis
+synth: FORCE
+	@mkdir -p $(SYNTH_DIR)
+	@printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/files.f
+	$(call content_stage,$(SYNTH_DIR)/synth.stamp,$(SYNTH_SCRIPT) $(SDC_FILES) $(RTL_FILES) tools/tools.mk,$(FLOW_NETLIST),\
+		$(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_DIR)/files.f $(SDC_FILES) $(SYNTH_DIR) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1)
+	@grep "^logic cells" $(SYNTH_DIR)/synth.log
+	@cat $(SYNTH_DIR)/cell_count.rpt
+
+# Floorplan, macros, pins, scan swap and grid
+floorplan: synth
+	$(call content_stage,$(FLOW_DIR)/1_floorplan.stamp,flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_NETLIST),$(FLOW_DIR)/1_floorplan.odb,\
+		$(FLOW_ENV) $(PNR) flow/floorplan.tcl > $(FLOW_DIR)/1_floorplan.log 2>&1)
+	$(call content_stage,$(FLOW_DIR)/2_macros.stamp,flow/macros.tcl $(FLOW_COMMON) $(FLOW_DIR)/1_floorplan.odb,$(FLOW_DIR)/2_macros.odb,\
+		$(FLOW_ENV) $(PNR) flow/macros.tcl > $(FLOW_DIR)/2_macros.log 2>&1)
+	$(call content_stage,$(FLOW_DIR)/3_pins.stamp,flow/pins.tcl $(FLOW_COMMON) $(FLOW_DIR)/2_macros.odb,$(FLOW_DIR)/3_pins.odb,\
+		$(FLOW_ENV) $(PNR) flow/pins.tcl > $(FLOW_DIR)/3_pins.log 2>&1)
+	$(call content_stage,$(FLOW_DIR)/4_scan.stamp,flow/scan_swap.tcl $(FLOW_COMMON) $(FLOW_DIR)/3_pins.odb,$(FLOW_DIR)/4_scan.odb,\
+		$(FLOW_ENV) $(PNR) flow/scan_swap.tcl > $(FLOW_DIR)/4_scan.log 2>&1)
+	$(call content_stage,$(FLOW_DIR)/5_grid.stamp,flow/pdn.tcl $(FLOW_COMMON) $(FLOW_DIR)/4_scan.odb,$(FLOW_DIR)/5_grid.odb,\
+		$(FLOW_ENV) $(PNR) flow/pdn.tcl > $(FLOW_DIR)/5_grid.log 2>&1)
+
+# Global placement, repair and detailed placement
+place: floorplan
+	$(call content_stage,$(FLOW_DIR)/6_place.stamp,flow/place.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_DIR)/5_grid.odb,$(FLOW_DIR)/6_place.odb,\
+		$(FLOW_ENV) $(PNR) flow/place.tcl > $(FLOW_DIR)/6_place.log 2>&1)
+	@grep -E '^(worst slack|tns|Design area)|GRT-9041' $(FLOW_DIR)/6_place.log
+
+# Picture of the placed layout
+picture: place
+	$(FLOW_ENV) PICTURE_DEF=$(FLOW_DIR)/6_place.def PICTURE_PNG=$(FLOW_DIR)/6_place.png $(IMAGE) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+
+# Floorplan and scan targets
+check-floorplan: place
+	python3 scripts/check_floorplan.py --floorplan $(FLOW_DIR)/1_floorplan.def --placed $(FLOW_DIR)/6_place.def
+
+# Show that the check finds a bad floorplan
+check-floorplan-bad:
+	@if python3 scripts/check_floorplan.py --floorplan tests/cases/bad_floorplan.def --placed tests/cases/bad_floorplan.def; then \
+		echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; \
+	else \
+		echo "check-floorplan-bad: the check failed as it must"; \
+	fi
+
+# Early sign-off on the placed layout
+early: place
+	$(SIGNOFF) run signoff/almada_tsdf.toml --early $(FLOW_DIR)/6_place.def --out build/signoff_early
+
+FORCE:

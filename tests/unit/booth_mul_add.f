@@ -1,0 +1,2 @@
+tests/unit/booth_mul_add_tb.sv
+rtl/booth_mul_add.v

@@ -1,0 +1,155 @@
+#!/usr/bin/env python3
+# Cycle match of the first RTL release
+
+import argparse
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+MODELS = [
+    KIT / "sg13g2_stdcell" / "verilog" / "sg13g2_udp.v",
+    KIT / "sg13g2_stdcell" / "verilog" / "sg13g2_stdcell.v",
+    KIT / "sg13g2_sram" / "verilog" / "RM_IHPSG13_1P_512x64_c2_bm_bist.v",
+    KIT / "sg13g2_sram" / "verilog" / "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+]
+
+
+def run(argv, log, cwd=ROOT):
+    with open(log, "w") as handle:
+        done = subprocess.run([str(part) for part in argv], cwd=cwd, stdout=handle, stderr=subprocess.STDOUT)
+    return done.returncode
+
+
+def rename_modules(folder, suffix):
+    files = sorted(folder.glob("*.v"))
+    names = set()
+    for path in files:
+        names.update(re.findall(r"^\s*module\s+(\w+)", path.read_text(), re.M))
+    pattern = re.compile(r"\b(" + "|".join(sorted(names, key=len, reverse=True)) + r")\b")
+    for path in files:
+        path.write_text(pattern.sub(lambda match: match.group(1) + suffix, path.read_text()))
+    return files
+
+
+def top_ports(path):
+    text = re.sub(r"//[^\n]*", "", path.read_text())
+    header = re.search(r"\bmodule\s+almada_tsdf\w*\s*#\s*\(.*?\)\s*\((.*?)\);", text, re.S)
+    if header is None:
+        sys.exit(f"cycle-match: no ANSI port list in {path}")
+    ports = []
+    for declaration in header.group(1).split(","):
+        match = re.match(r"\s*(input|output)\s+(?:wire\s+|reg\s+)?(?:\[(\d+):0\]\s*)?(\w+)\s*$", declaration)
+        if match is None:
+            sys.exit(f"cycle-match: cannot read the port declaration '{declaration.strip()}'")
+        width = int(match.group(2)) + 1 if match.group(2) else 1
+        ports.append((match.group(3), match.group(1), width))
+    return ports
+
+
+def wrapper(ports, folder):
+    lines = ["// Lockstep wrapper, written by scripts/cycle_match.py", "module almada_tsdf ("]
+    lines.append(",\n".join(f"  {name}" for name, _, _ in ports))
+    lines.append(");")
+    for name, direction, width in ports:
+        kind = "input" if direction == "input" else "output"
+        span = f"[{width - 1}:0] " if width > 1 else ""
+        lines.append(f"  {kind} {span}{name};")
+    for name, direction, width in ports:
+        if direction == "output":
+            span = f"[{width - 1}:0] " if width > 1 else ""
+            lines.append(f"  wire {span}first_{name};")
+    for label, suffix in (("current", "_current"), ("first", "_first")):
+        connections = []
+        for name, direction, _ in ports:
+            target = f"first_{name}" if (label == "first" and direction == "output") else name
+            connections.append(f"    .{name}({target})")
+        lines.append(f"  almada_tsdf{suffix} u_{label} (\n" + ",\n".join(connections) + "\n  );")
+    lines.append("  integer compared = 0;")
+    lines.append("  integer mismatches = 0;")
+    lines.append("  always @(posedge clk_core) begin")
+    lines.append("    compared = compared + 1;")
+    for name, direction, _ in ports:
+        if direction == "output":
+            lines.append(f"    if ({name} !== first_{name}) begin")
+            lines.append("      mismatches = mismatches + 1;")
+            lines.append(f"      $error(\"CYCLE MISMATCH {name} at %0t: current %h, first release %h\", $time, {name}, first_{name});")
+            lines.append("    end")
+    lines.append("  end")
+    lines.append("  final $display(\"CYCLE MATCH compared %0d cycles, %0d mismatches\", compared, mismatches);")
+    lines.append("endmodule")
+    path = folder / "lockstep.sv"
+    path.write_text("\n".join(lines) + "\n")
+    return path
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--first", required=True, help="commit of the first RTL release")
+    parser.add_argument("--out", default="build/cycle_match")
+    parser.add_argument("--jobs", type=int, default=4)
+    args = parser.parse_args()
+
+    out = (ROOT / args.out).resolve()
+    shutil.rmtree(out, ignore_errors=True)
+    first = out / "first"
+    current = out / "current"
+    first.mkdir(parents=True)
+    current.mkdir(parents=True)
+    design = json.loads((ROOT / "design.json").read_text())
+
+    # extract the first release
+    print(f"cycle-match: extracting rtl/ at {args.first}", flush=True)
+    archive = subprocess.run(["git", "archive", args.first, "rtl"], cwd=ROOT, capture_output=True, check=True).stdout
+    subprocess.run(["tar", "-x", "-C", first, "--strip-components=1"], input=archive, check=True)
+    for path in design["files"]:
+        shutil.copy(ROOT / path, current / Path(path).name)
+
+    # rename both copies apart
+    first_files = rename_modules(first, "_first")
+    current_files = rename_modules(current, "_current")
+    ports = top_ports(current / "almada_tsdf.v")
+    lockstep = wrapper(ports, out)
+
+    # build the bench around both
+    bench = design["bench"]
+    obj = out / "obj"
+    argv = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT",
+            "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-DFUNCTIONAL", "-DUNIT_DELAY=", "-j", str(args.jobs),
+            "--timescale", bench.get("timescale", "1ns/1ps"), "--top-module", bench["top"], "--Mdir", obj,
+            "-o", "bench", *MODELS, *current_files, *first_files, lockstep, *(ROOT / path for path in bench["files"])]
+    print("cycle-match: building the lockstep bench", flush=True)
+    if run(argv, out / "build.log"):
+        sys.exit(f"cycle-match: the lockstep bench does not build, see {out / 'build.log'}")
+
+    # run every bench run
+    period = design["clocks"][0]["period_ns"]
+    failed = 0
+    total = 0
+    for plusargs in bench["plusargs"]:
+        name = plusargs.replace("+", "").replace(" ", ",")
+        log = out / f"{name}.log"
+        code = run([obj / "bench", *plusargs.split(), f"+period_ns={period}"], log)
+        text = log.read_text(errors="replace")
+        lines = [line.strip() for line in text.splitlines()
+                 if line.strip() and not line.startswith("- ") and not line.startswith("CYCLE MATCH")]
+        summary = re.search(r"CYCLE MATCH compared (\d+) cycles, (\d+) mismatches", text)
+        passed = (code == 0 and summary is not None and summary.group(2) == "0"
+                  and "CYCLE MISMATCH" not in text and lines[-1:] == ["BENCH PASS"] and "BENCH FAIL" not in text)
+        cycles = int(summary.group(1)) if summary else 0
+        total += cycles
+        failed += 0 if passed else 1
+        print(f"cycle-match: {name}: {cycles} cycles, {'match' if passed else 'MISMATCH or failure, see ' + str(log)}", flush=True)
+
+    print(f"cycle-match: {total} cycles compared over {len(bench['plusargs'])} runs")
+    print(f"{len(bench['plusargs']) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -9,7 +9,7 @@ FIRST_RELEASE = b57ba0301627e467e190ff78145efe782695f476
 
 SIGNOFF_CONFIG = signoff/almada_tsdf.toml
 
-.PHONY: all test ci model-test cycle-match bench signoff help
+.PHONY: all test ci model-test cycle-match bench signoff help check-placed check-placed-bad
 
 all: place
 
@@ -28,6 +28,20 @@ bench:
 # Lockstep run of the first release against the current RTL
 cycle-match:
 	python3 scripts/cycle_match.py --first $(FIRST_RELEASE) --out build/cycle_match --jobs $(THREADS)
+
+# Constraints, macros and supplies of the placed design
+check-placed: place
+	$(PNR) flow/check_placed.tcl > $(FLOW_DIR)/check_placed.log 2>&1 || true
+	python3 scripts/check_placed_log.py $(FLOW_DIR)/check_placed.log
+
+# Show that the placed design check finds wrong constraints
+check-placed-bad: place
+	CHECK_SDC=tests/cases/bad_constraints.sdc $(PNR) flow/check_placed.tcl > $(FLOW_DIR)/check_placed_bad.log 2>&1 || true
+	@if python3 scripts/check_placed_log.py $(FLOW_DIR)/check_placed_bad.log; then \
+		echo "check-placed-bad: the check passed wrong constraints"; exit 1; \
+	else \
+		echo "check-placed-bad: the check failed as it must"; \
+	fi
 
 # Whole sign-off
 signoff: place

@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# Continuous integration checks
+
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+# Run one check and count it
+check() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$SECONDS
+    echo "ci: $name: running"
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: $name: passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: $name: FAILED in $((SECONDS - start)) s, last lines of $log:"
+        tail -n 25 "$log" | sed 's/^/    /'
+    fi
+}
+
+# Read the verdict of a partial sign-off run
+signoff_partial() {
+    local out=$1
+    shift
+    signoff run signoff/almada_tsdf.toml "$@" --out "$out" || return 1
+    python3 scripts/verdict.py "$out/report.json" PARTIAL
+}
+
+mkdir -p build/ci
+
+check model make model-test
+check lock-design-bench signoff_partial build/signoff_ci --only lock,design,bench,mutants
+check flow make place
+check placed make check-placed
+check placed-bad make check-placed-bad
+check equivalence make equiv
+check early signoff_partial build/signoff_early --early build/flow/6_place.def
+check floorplan make check-floorplan
+check floorplan-bad make check-floorplan-bad
+check four-state make fourstate
+
+if [ ${#failures[@]} -gt 0 ]; then
+    echo "ci: failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

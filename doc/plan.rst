@@ -275,6 +275,10 @@ edge, with its address. An update issued four or more cycles after a same-word
 predecessor reads the SRAM after that write. Stage A and stage B therefore form
 the two-cycle lane loop.
 
+The forwarding register is valid for exactly one cycle after a lane write. The
+brick engine writes the SRAM without passing through it, so a register that stayed
+valid could hand a stale word to the first update after a page in.
+
 The SRAM's read data comes 6.4 ns after the clock at the slow corner, so it is
 registered straight from the macro pins, and stage A starts from that register.
 
@@ -464,7 +468,42 @@ Verification
 The Python model in ``model/`` is the reference for every number above. The
 top-level testbench in ``tb/`` checks the design from its ports, and its scoreboard
 reads the volume back through the brick port. Two Murphi models in ``model/murphi``
-check the accept protocol and one lane's pipeline before the RTL.
+check the accept protocol and one lane's pipeline. Run them with ``make model``.
+
+Accept model
+~~~~~~~~~~~~
+
+The accept model works at message level. Pipeline moves, the transport register,
+queue entry, the lane's pop and the pop reaching the router are separate steps
+with any delay between them. A router edge is one atomic decision from the
+current state. An update that reaches a full queue, and a pop that arrives with a
+credit of 0, are errors. The model checks per-bank order, atomic advance, that
+heads advancing together share no bank, that contested heads carry equal
+sequences, fairness and freedom from deadlock.
+
+Per-bank order is checked as follows: no update enters a bank after an update of
+a younger point of the other camera that advanced while this older point was
+already in the block. A point that the hub delivers later is not covered. Fairness
+is counted in bypasses, where the winner of a contested bank advances while the
+loser's head waits. At most one bypass is allowed for each waiting head point.
+
+It leaves out cycle timing, the phase, update contents and addresses, apply, page
+hold-off and resets. It has 4 banks, queues of depth 1, two pipeline slots before
+each head, two points per camera with targets of two consecutive banks, and
+sequences modulo 4. Variants that check only the heads for older points, or that
+give camera 0 every tie, fail as expected.
+
+Lane model
+~~~~~~~~~~
+
+The lane model runs one lane cycle by cycle with its single-port SRAM, stages R, A
+and B, the forwarding register and the issue parity, against a shadow memory that
+applies updates in order. It checks the memory after every write, the word that
+stage A uses, that no edge has both a read and a write, and that the lane always
+drains. It leaves out page operations, resets and the camera mask, and uses 2
+words, distances of -1 to 1, input weights of 1 and 2 and a weight limit of 2.
+Variants that issue at any gap of two or more cycles, that do not forward, or
+that forward only the updated voxel, fail as expected.
 
 Units
 -----

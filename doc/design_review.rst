@@ -1,0 +1,129 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and a
+second review of the plan followed. Each row gives the failing case, its
+severity, the fix that the specification adopted, and the test or run that
+covers it. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Camera 1's head (sequence 3) stalls on a full bank while its next point
+       (sequence 4) is in the block. Camera 0's head (sequence 5) shares no bank
+       with it, advances, and writes a bank before sequence 4 does.
+     - high
+     - A head is blocked while the other camera holds an older point anywhere
+       in the block.
+     - bench ``merge`` (this case), accept model (per-bank order)
+   * - R2
+     - An update issued three cycles after the last reads on the edge of the
+       previous write, so one of them is lost.
+     - high
+     - Lanes issue only on one parity of the block-wide ``phase``.
+     - bench ``lane`` (gaps 2 to 5), lane model (no edge with a read and a
+       write; the any-gap variant fails)
+   * - R3
+     - Rounding in revision B after a plain truncating adder needs a 16-bit
+       increment, over 400 cells in all.
+     - high
+     - Bias row ``round_bias`` and carry-select select ``round_select`` in
+       revision A, rewired by the ECO.
+     - model tests (worked cases, tree formulation against the rounding
+       definition), bench ``lane`` (revision A cases), trial ECO count
+   * - R4
+     - With equal sequences camera 0 wins every shared bank and camera 1
+       starves.
+     - high
+     - One ``tie_owner`` flag alternates the winner.
+     - bench ``workload`` (both cameras measured), bench ``merge``
+   * - R5
+     - Apply never completes under traffic, and a register reset alone loads
+       reset values into the core.
+     - high
+     - Level apply with acknowledge, hold and drain; copy at core reset end;
+       register reset clears only a pending apply.
+     - bench ``apply``, ``reset_core``, ``reset_reg``
+   * - R6
+     - A page starts while a point is still in a skid buffer, and its updates
+       land during the page.
+     - high
+     - Start only after both ``ready`` outputs were low for a cycle and every
+       stage is empty; hold the ports to the end.
+     - bench ``page``
+   * - R7
+     - The first floorplan fits only 11 or 12 banks and its alleys are full.
+     - medium
+     - Two macro columns against the core's sides with a central spine.
+     - floorplan and global route at the chosen ``BANKS`` (runs table)
+   * - R8
+     - The register clock tree arrives about 2 ns before the core tree, so
+       configuration bits miss hold.
+     - medium
+     - Match the ``clk_reg`` insertion delay to ``clk_core`` at the register
+       file.
+     - clock latency report after the tree
+   * - R9
+     - The cell count is taken at synthesis, the target as placed.
+     - medium
+     - Choose ``BANKS`` on synthesized logic cells and record the placed count.
+     - runs table (both counts)
+   * - R10
+     - Counters on the register clock cannot count core events.
+     - medium
+     - Count in the core domain.
+     - bench ``edges`` and ``workload`` (counters against the scoreboard)
+   * - R11
+     - A restructuring that adds a cycle breaks the cycle match.
+     - medium
+     - The first release fixes every latency that the ports see.
+     - ``make cycle-match``
+   * - R12
+     - Distance saturation can never fire, and the first update needs a factor
+       of exactly 1.
+     - low
+     - No saturation logic; the factor for weight 0 is 0x8000.
+     - model tests, bench ``lane`` (first update)
+   * - S1
+     - Apply with sparse traffic: a point accepted in the last cycle of
+       ``ready`` sits in the skid when the core copies the registers, and is
+       fused with a mix of old and new settings.
+     - high
+     - Apply waits, like a page, for both ``ready`` outputs to be low for a
+       cycle and the skids, voxelizers and heads to be empty.
+     - bench ``apply``
+   * - S2
+     - An asynchronous reset assertion in one domain corrupts the other domain's
+       capture of shared signals and can disturb SRAM pins inside their setup
+       window.
+     - high
+     - Both resets are synchronized in assertion and release; the copy happens
+       only in a cycle with the request still set.
+     - bench ``reset_core``, ``reset_reg``; timing of reset paths
+   * - S3
+     - A tie flag that toggles on every contested grant locks to the lane's
+       pop parity, so one camera never advances.
+     - high
+     - One flag for all banks, toggled only when the winner advances.
+     - bench ``merge``, accept model (fairness)
+   * - S4
+     - After a core reset mid-page, the next page is shifted by the beats that
+       the hub still holds.
+     - high
+     - First-beat markers ``brk_in_first`` and ``brk_out_first``.
+     - bench ``page``
+   * - S5
+     - Paths between ``clk_core`` and ``clk_reg`` close with 50 ps of hold margin,
+       which any pin skew at the chip level breaks.
+     - medium
+     - The constraints add a pin-skew allowance to the uncertainty between the
+       clocks, and the integration notes state the skew that the chip must
+       keep.
+     - timing in ``func`` (paths between the clocks)

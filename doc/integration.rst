@@ -1,0 +1,66 @@
+Integration notes
+=================
+
+This page is for the chip team that places ``almada_tsdf`` beside the stream hub.
+The block is flat, with one SRAM macro per bank, and is delivered in two
+revisions, A and B, that differ only in the lanes' rounding and the ID register.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Made by
+   * - GDS, LEF abstract
+     - ``make views``
+   * - Liberty timing model at the slow, typical and fast corners
+     - ``make views``, one session a corner
+   * - Netlist, SPEF, SDC
+     - ``make views``
+
+Each Liberty view is written from the constraints without the driving cells, in a
+session with one corner loaded, so its clock-to-output figures belong to that
+corner.
+
+Clocks
+------
+
+``clk_reg`` must be ``clk_core`` divided by two, with its rising edges on every
+other rising edge of ``clk_core``. The block times every path between the two
+clocks as synchronous, with the usual 50 ps of hold uncertainty and 200 ps more
+for the skew between the two clock pins. Deliver the two clocks to the pins
+within 200 ps of each other at every corner. A larger skew breaks hold between
+the register file and the core, and the Liberty model cannot show it, because
+those paths lie inside the block.
+
+In scan shift both clock pins are driven in phase at 25 MHz.
+
+Resets
+------
+
+Both resets are synchronized inside the block in assertion and release. Hold
+each pin low for at least four cycles of its clock with the clock running. The
+core reset takes effect at the second ``clk_core`` edge after the pin falls, and
+the register reset at the second ``clk_reg`` edge.
+
+Brick port
+----------
+
+The hub must drive ``brk_in_first`` with beat 0 of every page in or swap, and must
+realign on ``brk_out_first``. After a core reset of the block the hub keeps its
+own state, and the markers are how both sides find beat 0 again.
+
+Pins and power
+--------------
+
+The point and brick ports are on the north edge in the hub's order: camera 0,
+camera 1, brick, each with its handshake pins first and its data from bit 0. The
+AXI4-Lite port, clocks, resets and scan pins are on the west edge. Signals use
+Metal2 to Metal5. The supply pins ``VDD`` and ``VSS`` are TopMetal1 stripes running
+north to south. TopMetal2 is free for the chip.
+
+The block's static IR drop is measured from its TopMetal1 pins, and the 3% limit
+is the block's own. The chip grid's drop to those pins adds to it, so the chip
+must budget its own share separately.

@@ -10,7 +10,7 @@ module almada_tsdf_tb;
   localparam int MAX_VOXELS = X_STRIDE * 32 * 16;
   localparam int MAX_WORDS = 512 * MAX_BANKS;
   localparam int HISTORY = 65536;
-  localparam int WATCHDOG_CYCLES = 400000;
+  localparam int WATCHDOG_CYCLES = 150000;
 
   // Register offsets
   localparam logic [7:0] CTRL = 8'h00;
@@ -28,8 +28,8 @@ module almada_tsdf_tb;
   // Clocks and resets
   logic clk_core = 1'b0;
   logic clk_reg = 1'b0;
-  logic rst_core_n = 1'b1;
-  logic rst_reg_n = 1'b1;
+  logic rst_core_n = 1'b0;
+  logic rst_reg_n = 1'b0;
 
   // Point ports
   logic pt0_valid = 1'b0;
@@ -92,8 +92,8 @@ module almada_tsdf_tb;
   logic next_s_axi_arvalid = 1'b0;
   logic [7:0] next_s_axi_araddr = 8'd0;
   logic next_s_axi_rready = 1'b0;
-  logic next_rst_core_n = 1'b1;
-  logic next_rst_reg_n = 1'b1;
+  logic next_rst_core_n = 1'b0;
+  logic next_rst_reg_n = 1'b0;
 
   almada_tsdf dut (
     .clk_core(clk_core),

@@ -81,8 +81,10 @@ int reads_issued = 0;
 int reads_done = 0;
 logic [31:0] read_results[$];
 
+// Port drivers, monitors and register tasks
 class port_tasks;
 
+  // Draw pseudo-random numbers
   function void seed_random(int unsigned seed);
     random_state = seed == 0 ? 32'h2545_f491 : seed;
   endfunction
@@ -319,9 +321,9 @@ class port_tasks;
           page_resolved = 1'b1;
         end
         if ($test$plusargs("trace_brick") && send_index < 8) begin
-        $display("TRACE in beat %0d edge %0d data %012h first %b", send_index, edge_ahead, brk_in_data, brk_in_first);
-      end
-      page_written[send_index] = 1'b1;
+          $display("TRACE in beat %0d edge %0d data %012h first %b", send_index, edge_ahead, brk_in_data, brk_in_first);
+        end
+        page_written[send_index] = 1'b1;
         send_index = send_index + 1;
         in_beats = in_beats + 1;
       end
@@ -712,10 +714,6 @@ class port_tasks;
 
   // Arm the bench's side of a page operation
   function void page_arm(int operation, int ready_percent, int gap_percent);
-    if ($test$plusargs("full_ready")) begin
-      ready_percent = 100;
-      gap_percent = 0;
-    end
     page_operation = operation;
     page_expected = 1'b1;
     page_resolved = 1'b0;
@@ -735,7 +733,7 @@ class port_tasks;
     longint limit;
     longint start;
     start = cycle;
-    limit = longint'(total_words) * 12 + 4000;
+    limit = longint'(total_words) * 6 + 4000;
     while (!page_complete) begin
       @(negedge clk_core);
       if (cycle - start > limit) begin

@@ -2,6 +2,7 @@
 
 bit final_paged = 1'b0;
 
+// Runs of the bench
 class test_runs extends port_tasks;
 
   // Build a configuration
@@ -196,8 +197,12 @@ class test_runs extends port_tasks;
     model.add_epoch(0, reg_config);
     note("resetting both domains");
 
-    // Let the reset synchronizers settle high so that the reset has a falling edge
-    wait_cycles(6);
+    // Pulse the pins high once so that the synchronized resets fall at an edge
+    // A synchronizer that starts low never falls, and registers behind an idle clock gate would keep their start values.
+    wait_cycles(4);
+    next_rst_core_n = 1'b1;
+    next_rst_reg_n = 1'b1;
+    wait_cycles(3);
     next_rst_core_n = 1'b0;
     next_rst_reg_n = 1'b0;
     wait_cycles(12);
@@ -403,14 +408,9 @@ class test_runs extends port_tasks;
     longint i1;
     longint at;
     int pair;
-    int targets[2];
     settings = make_config(2, 0, 0, 0, 2000);
     configure(settings);
     fill_page(1);
-    for (int k = 0; k < 2; k++) begin
-      targets[k] = 0;
-    end
-
     // Give the two directed voxels weight 62 at distance 0
     pair = (2 - 8 - 5) % banks;
     if (pair < 0) begin
@@ -640,7 +640,6 @@ class test_runs extends port_tasks;
     int latency;
     int worst;
     int last_cycle_hits;
-    logic [31:0] data;
     first = make_config(3, -50, -60, -20, 16'h1800);
     second = make_config(3, -42, -52, -28, 16'h2000);
     third = make_config(4, -70, -100, -40, 16'h0c00);
@@ -775,7 +774,6 @@ class test_runs extends port_tasks;
     config_t first;
     config_t second;
     config_t third;
-    logic [31:0] data;
     longint taken_before;
     first = make_config(4, -100, -200, -50, 16'h1400);
     second = make_config(4, -84, -216, -34, 16'h0c00);
@@ -861,7 +859,6 @@ class test_runs extends port_tasks;
   task test_reset_reg();
     config_t first;
     config_t second;
-    logic [31:0] data;
     logic [31:0] read_value;
     longint taken_before;
     bit read_done;
@@ -1227,10 +1224,7 @@ class test_runs extends port_tasks;
     drain("shift 11");
 
     // Factor 0 gives distance 0; the largest factor clips
-    foreach (patterns[i]) begin
-      if (i > 1) begin
-        break;
-      end
+    for (int i = 0; i < 2; i++) begin
       settings = make_config(5, 100, -300, 7, i == 0 ? 16'h0000 : 16'hffff);
       configure(settings);
       note($sformatf("TRUNC_RECIP 0x%04h at the faces of the volume", settings.recip));

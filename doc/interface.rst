@@ -141,7 +141,9 @@ The block sustains one point per camera every two cycles on a spread scene at
 Brick port
 ----------
 
-Outside a page operation ``brk_in_ready`` and ``brk_out_valid`` are low. During a
+Outside a page operation ``brk_in_ready`` and ``brk_out_valid`` are low, and both
+fall within four cycles of the last beat. ``brk_in_ready`` stays low during a page
+out and ``brk_out_valid`` during a page in. During a
 page out, beat i of the output is the word at address i div ``BANKS`` of bank
 i mod ``BANKS``, for i from 0 to 512 x ``BANKS`` - 1, and beat 0 carries
 ``brk_out_first``. During a page in, the block takes input beats, discards those
@@ -230,9 +232,17 @@ written.
      - see fields
      - bits 7:0 ``BANKS``; bits 15:8 revision, 0x0A for A and 0x0B for B
 
-APPLIED is cleared by a write to any of 0x08 to 0x18 and set when the core
-acknowledges an apply or copies the registers at the end of its reset. The
-counters read 0 while the core is in reset.
+APPLIED is cleared by a write to any of 0x08 to 0x18, even of the same value, and
+by a register reset. It is set when the core acknowledges an apply, or when the
+core copies the registers at the end of its own reset while the register file is
+out of reset. After both resets end together it therefore reads 0 until the next
+apply, although the core then holds the reset values. The counters read 0 while
+the core is in reset. Unused register bits read 0. A start with PAGE_OP 0 runs
+an empty operation that ends at once, and PAGE_OP cannot change while START
+reads 1. VOXEL_SHIFT saturates on bits 3:0 of the written value.
+
+An apply is complete when the ports are released. A core reset clears a pending
+page request without setting REFUSED.
 
 Where requests meet
 -------------------

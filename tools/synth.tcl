@@ -1,6 +1,6 @@
 # Synthesis of almada_tsdf
 
-lassign $argv file_list sdc_file out_dir threads
+lassign $argv file_list sdc_file out_dir threads stages_dir
 set top almada_tsdf
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set cell_lib $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -48,7 +48,12 @@ set_dont_touch [get_nets -hierarchical {*round_bias *round_select}]
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
 # Synthesize
-synthesize
+# A stages folder, when given, guides the equivalence check and leaves the netlist as it is.
+if {$stages_dir ne ""} {
+    synthesize -stages $stages_dir
+} else {
+    synthesize
+}
 report_results
 report_checks -path_count 20 > $out_dir/timing.rpt
 report_cell_usage -flat > $out_dir/cells.rpt

@@ -18,3 +18,6 @@ EQUIV = eqcheck --config
 
 # Sign-off
 SIGNOFF = signoff
+
+# Project checks
+include tools/checks.mk

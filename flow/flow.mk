@@ -8,7 +8,7 @@ RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_THREADS=$(THREADS)
 FLOW_COMMON = flow/settings.tcl flow/flow.mk tools/tools.mk
 
-.PHONY: synth floorplan place picture check-floorplan check-floorplan-bad early FORCE
+.PHONY: synth floorplan place route gds picture final-picture clock-report check-floorplan check-floorplan-bad early FORCE
 
 # Redo a stage only when the content of its inputs changes
 # The stamp holds the command and the inputs' sha256 sums. It is rewritten only after the stage
@@ -55,6 +55,33 @@ place: floorplan
 	$(call content_stage,$(FLOW_DIR)/6_place.stamp,flow/place.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_DIR)/5_grid.odb,$(FLOW_DIR)/6_place.odb,\
 		$(FLOW_ENV) $(PNR) flow/place.tcl > $(FLOW_DIR)/6_place.log 2>&1)
 	@grep -E '^(worst slack|tns|Design area)|GRT-9041' $(FLOW_DIR)/6_place.log
+
+# Scan chains, clock trees and routing
+route: place
+	$(call content_stage,$(FLOW_DIR)/7_scan.stamp,flow/scan_stitch.tcl $(FLOW_COMMON) design.json $(FLOW_DIR)/6_place.odb,$(FLOW_DIR)/7_scan.odb,\
+		$(FLOW_ENV) $(PNR) flow/scan_stitch.tcl > $(FLOW_DIR)/7_scan.log 2>&1)
+	@grep -E '^scan_stitch: [0-9]+ chains' $(FLOW_DIR)/7_scan.log
+	$(call content_stage,$(FLOW_DIR)/8_cts.stamp,flow/cts.tcl $(FLOW_COMMON) $(SDC_FILES) design.json $(FLOW_DIR)/7_scan.odb,$(FLOW_DIR)/8_cts.odb,\
+		$(FLOW_ENV) $(PNR) flow/cts.tcl > $(FLOW_DIR)/8_cts.log 2>&1)
+	@grep -E '^cts: [0-9]+ pad cells' $(FLOW_DIR)/8_cts.log
+	$(call content_stage,$(FLOW_DIR)/9_route.stamp,flow/route.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_DIR)/8_cts.odb,$(FLOW_DIR)/9_route.odb,\
+		$(FLOW_ENV) $(PNR) flow/route.tcl > $(FLOW_DIR)/9_route.log 2>&1)
+	@grep -E '^(route: (global route overflow|[0-9]+ antenna)|worst slack|tns|Design area)' $(FLOW_DIR)/9_route.log
+
+# GDS of the routed layout
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+gds: route
+	$(call content_stage,$(FLOW_DIR)/gds.stamp,flow/gds.py $(FLOW_DIR)/9_route.def,$(FLOW_DIR)/almada_tsdf.gds,\
+		$(GDS_PYTHON) flow/gds.py $(FLOW_DIR)/9_route.def $(FLOW_DIR)/almada_tsdf.gds > $(FLOW_DIR)/gds.log 2>&1)
+
+# Clock tree report of the routed layout
+clock-report: route
+	$(FLOW_ENV) CLOCK_STAGE=9_route $(PNR) scripts/clock_report.tcl > $(FLOW_DIR)/clock_report.log 2>&1; \
+		status=$$?; grep '^clock_report' $(FLOW_DIR)/clock_report.log; exit $$status
+
+# Picture of the routed layout
+final-picture: route
+	$(FLOW_ENV) PICTURE_DEF=$(FLOW_DIR)/9_route.def PICTURE_PNG=$(FLOW_DIR)/final.png $(IMAGE) flow/picture.tcl > $(FLOW_DIR)/final_picture.log 2>&1
 
 # Picture of the placed layout
 picture: place

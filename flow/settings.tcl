@@ -10,6 +10,15 @@ set sram_lef $platform/lef/$sram_master.lef
 set slow_libs [list \
     $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $platform/lib/${sram_master}_slow_1p08V_125C.lib]
+set fast_libs [list \
+    $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $platform/lib/${sram_master}_fast_1p32V_m55C.lib]
+set typical_libs [list \
+    $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $platform/lib/${sram_master}_typ_1p20V_25C.lib]
+set sram_gds $platform/gds/$sram_master.gds
+set cell_gds $platform/gds/sg13g2_stdcell.gds
+set layer_map $platform/sg13g2.map
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
@@ -56,6 +65,84 @@ set top_stripe_pitch 75.6
 set place_density 0.62
 set routing_adjustment 0.3
 
+# Scan chains
+set scan_chains 16
+
+# Clock tree
+# The library's fanout limit of 8 binds clock nets too, so leaf clusters hold 8 sinks at most. The
+# register clock's root is padded with up to clock_pad_limit cells, so that its mean arrival meets
+# the core clock's at the registers that exchange data with the register file, at both corners.
+# The slew aim of 0.18 ns at the slow corner keeps clock pins under sign-off's 0.15 ns at typical.
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_max_skew 0.25
+set cts_max_slew 0.18
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set core_clock clk_core
+set register_file_clock clk_reg
+set clock_match_tolerance 0.05
+
+# Sign-off's extraction reads the long wires of the core tree slower than the flow's estimates. It
+# found the register clock 0.12 ns (slow) and 0.11 ns (fast) early on a routed block whose tree the
+# flow had matched to 0.00 and 0.04 ns, so the flow aims the register clock this much late.
+set clock_match_aim 0.05
+set clock_pad_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4 sg13g2_buf_16}
+set clock_pad_limit 8
+set clock_pad_trials 12
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
+
+# Clock report
+# Registers on the budgeted ports must see the clock near its mean arrival. Sign-off allows 2% of
+# the period or 300 ps, and 3% or 500 ps in a block with macros, whichever is larger.
+set budget_ports {pt* brk_* s_axi_*}
+set clock_match_limit 0.1
+set port_spread_share 0.02
+set port_spread_least 0.3
+set port_spread_share_macros 0.03
+set port_spread_least_macros 0.5
+set clock_slew_limit 0.15
+
+# Timing repair after the tree
+# Hold into the SRAMs needs a margin of 0.1 ns at the fast corner. Hold repair keeps more setup
+# slack in hand than setup repair aims for, because routing takes some of it.
+set setup_margin 0.05
+set hold_margin 0.1
+set hold_setup_margin 0.4
+
+# Routing
+# Larger adjustments left up to a few tracks of overflow at the mouths of the lane channels, in the
+# gcells that the SRAM corners cut in half. The detailed router finds free tracks there, and it is
+# fast enough that the smaller adjustment costs little time.
+set routing_layer_adjustments {Metal2 0.1 Metal3 0.1 Metal4 0.1 Metal5 0.1}
+set channel_mouth_width 60.0
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set route_threads 8
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# Read a stage's database with both timing corners
+# The slow corner times setup and the fast corner hold, each with its own cell and SRAM libraries.
+# Behind a built tree the constraints count port budgets from the registers' mean clock arrival.
+proc read_stage_corners {stage {tree_built 0}} {
+    define_corners slow fast
+    foreach lib $::slow_libs {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::fast_libs {
+        read_liberty -corner fast $lib
+    }
+    read_db $::flow_dir/$stage.odb
+    source $::platform/setRC.tcl
+    set_extraction_rules_file $::platform/rcx_patterns.rules
+    set ::env(SIGNOFF_MODE) func
+    set ::clock_tree_built $tree_built
+    read_sdc $::sdc_file
+    if {$tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+}
+
 # Read a stage's database with its libraries
 proc read_stage {stage {timing 0}} {
     if {$timing} {
@@ -75,4 +162,78 @@ proc read_stage {stage {timing 0}} {
 proc write_stage {stage} {
     write_db $::flow_dir/$stage.odb
     write_def $::flow_dir/$stage.def
+}
+
+# Read the reset ports from design.json
+proc reset_ports {} {
+    return [exec python3 -c {
+import json
+design = json.load(open("design.json"))
+print(" ".join([design["reset"]["port"]] + [reset["port"] for reset in design.get("more_resets", [])]))
+}]
+}
+
+# Find the macro masters
+proc macro_masters {} {
+    set names {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[$master isBlock]} {
+                lappend names [$master getName]
+            }
+        }
+    }
+    return $names
+}
+
+# Measure clock arrivals at registers
+# A register's arrival lies midway between its early and late rising edge at one corner. Macros
+# and clock gates are left out, as they are left out of the mean that port budgets count from.
+proc register_arrivals {clock corner {pins {}}} {
+    if {[llength $pins] == 0} {
+        set pins [all_registers -clock $clock -clock_pins -edge_triggered]
+    }
+    set macros [macro_masters]
+    set arrivals [dict create]
+    foreach pin $pins {
+        if {[get_property [get_cells -of_objects $pin] ref_name] in $macros} {
+            continue
+        }
+        utl::redirectStringBegin
+        report_arrival -scene $corner -digits 5 $pin
+        set text [utl::redirectStringEnd]
+        if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+            dict set arrivals [get_full_name $pin] [expr {($early + $late) / 2.0}]
+        }
+    }
+    return $arrivals
+}
+
+# Find the core registers that exchange data with the register file
+proc register_file_neighbours {} {
+    set file_cells [all_registers -clock $::register_file_clock -cells]
+    set outputs [get_pins -of_objects $file_cells -filter "direction == output"]
+    set inputs [all_registers -clock $::register_file_clock -data_pins]
+    set touched [dict create]
+    foreach pin [concat [get_fanout -from $outputs -endpoints_only] [get_fanin -to $inputs -startpoints_only]] {
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        dict set touched [get_full_name [get_cells -of_objects $pin]] 1
+    }
+    set pins {}
+    foreach pin [all_registers -clock $::core_clock -clock_pins -edge_triggered] {
+        if {[dict exists $touched [get_full_name [get_cells -of_objects $pin]]]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# Take the mean of a dict's values
+proc mean_value {values} {
+    if {[dict size $values] == 0} {
+        return 0.0
+    }
+    return [expr {[tcl::mathop::+ {*}[dict values $values]] / [dict size $values]}]
 }

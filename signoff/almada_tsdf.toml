@@ -9,7 +9,8 @@ related_clocks = [["clk_core", "clk_reg"]]
 
 [files]
 synth = "build/synth/almada_tsdf.v"
-def = "build/flow/6_place.def"
+def = "build/flow/9_route.def"
+gds = "build/flow/almada_tsdf.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

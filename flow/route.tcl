@@ -1,0 +1,174 @@
+# Routing
+
+source flow/settings.tcl
+read_stage_corners 8_cts 1
+file mkdir $flow_dir/reports
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $routing_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_dont_use $dont_use_cells
+
+# Route globally
+# The router writes the congestion report only when some gcell edge overflows.
+set congestion_file $flow_dir/reports/congestion.rpt
+file delete $congestion_file
+global_route -allow_congestion -verbose -congestion_report_file $congestion_file
+
+# Repair timing on the global routes
+# scan_en is left free during hold repair, as after the tree, so that shift paths keep their hold.
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+repair_timing -setup -setup_margin $setup_margin
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+
+# Route globally again
+# An incremental route after the repairs left a track of overflow that a full route clears.
+file delete $congestion_file
+global_route -allow_congestion -verbose -congestion_report_file $congestion_file
+
+# Find the lane channels and the spine from the macros
+set columns [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        dict lappend columns [$box xMin] [list [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}] \
+            [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+    }
+}
+set column_edges [lsort -integer [dict keys $columns]]
+set west_rows [lsort -real -decreasing -index 0 [dict get $columns [lindex $column_edges 0]]]
+set east_rows [dict get $columns [lindex $column_edges end]]
+set spine_west [lindex $west_rows 0 3]
+set spine_east [lindex $east_rows 0 2]
+set core [$block getCoreArea]
+set edges [concat [expr {double([$core yMax]) / $dbu}] [concat {*}[lmap row $west_rows { lreverse [lrange $row 0 1] }]] \
+    [expr {double([$core yMin]) / $dbu}]]
+set channels {}
+foreach {upper_bottom lower_top} $edges {
+    if {$upper_bottom - $lower_top > 2 * $macro_pair_gap} {
+        lappend channels [list $lower_top $upper_bottom]
+    }
+}
+
+# Name the region of a point
+proc region {x y} {
+    set number 1
+    foreach channel $::channels {
+        lassign $channel bottom top
+        set reach $::channel_mouth_width
+        if {$y >= $bottom - $reach && $y <= $top + $reach} {
+            if {abs($x - $::spine_west) <= $reach} {
+                return "west mouth $number"
+            }
+            if {abs($x - $::spine_east) <= $reach} {
+                return "east mouth $number"
+            }
+        }
+        if {$y >= $bottom && $y <= $top} {
+            if {$x < $::spine_west} {
+                return "west channel $number"
+            }
+            if {$x > $::spine_east} {
+                return "east channel $number"
+            }
+        }
+        incr number
+    }
+    if {$x > $::spine_west && $x < $::spine_east} {
+        return spine
+    }
+    return "macro columns"
+}
+
+# Report the overflow by region
+# The congestion report lists each gcell edge over its capacity with its box and its overflow.
+proc report_overflow {file} {
+    set overflow [dict create spine 0]
+    set number 1
+    foreach channel $::channels {
+        foreach name [list "west mouth $number" "east mouth $number"] {
+            dict set overflow $name 0
+        }
+        incr number
+    }
+    set total 0
+    if {![file exists $file]} {
+        set file /dev/null
+    }
+    set channel [open $file]
+    foreach line [split [read $channel] "\n"] {
+        regexp {congestion:(\d+)} $line -> excess
+        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+            set name [region [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+            dict incr overflow $name $excess
+            incr total $excess
+        }
+    }
+    close $channel
+    dict for {name tracks} $overflow {
+        puts [format "route: overflow in %-16s %4d tracks" $name $tracks]
+    }
+    return $total
+}
+puts [format "route: spine from %.1f to %.1f um, %d lane channels" $spine_west $spine_east [llength $channels]]
+set overflow [report_overflow $congestion_file]
+puts "route: global route overflow $overflow tracks"
+if {$overflow > 0} {
+    write_db $flow_dir/9_route_failed.odb
+    error "route: the global route overflows by $overflow tracks, see $congestion_file"
+}
+
+# Report timing on the global routes
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# Repair antennas
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+check_placement -verbose
+
+# Route in detail
+set_thread_count $route_threads
+detailed_route -output_drc $flow_dir/reports/route_drc.rpt -verbose 1
+
+# Fill the rows and connect the supplies
+# Only plain fill cells are used, because the kit's decap cells break rule M1.b.
+filler_placement $fill_cells
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+check_placement -verbose
+
+# Check antennas and the routing rules
+set antennas [check_antennas -report_file $flow_dir/reports/antennas.rpt]
+puts "route: $antennas antenna violations"
+detailed_route -check_only -output_drc $flow_dir/reports/route_drc_final.rpt
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Save before extraction, which drops the router's patches
+write_stage 9_route
+
+# Report timing on the extracted wires
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_design_area
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -digits 3 \
+    > $flow_dir/reports/route_setup.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -digits 3 \
+    > $flow_dir/reports/route_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/route_electrical.rpt

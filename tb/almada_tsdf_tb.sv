@@ -93,6 +93,7 @@ module almada_tsdf_tb;
   logic [7:0] next_s_axi_araddr = 8'd0;
   logic next_s_axi_rready = 1'b0;
   logic next_rst_core_n = 1'b0;
+  logic next_test_mode = 1'b0;
   logic next_rst_reg_n = 1'b0;
 
   almada_tsdf dut (
@@ -204,6 +205,7 @@ module almada_tsdf_tb;
     s_axi_rready = next_s_axi_rready;
     rst_core_n = next_rst_core_n;
     rst_reg_n = next_rst_reg_n;
+    test_mode = next_test_mode;
   endfunction
 
   // Generate both clocks with aligned rising edges

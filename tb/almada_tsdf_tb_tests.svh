@@ -1090,6 +1090,18 @@ class test_runs extends port_tasks;
     expect_register(POINTS_DROPPED, 32'hffffffff, 32'h0, "POINTS_DROPPED reset value");
     expect_register(UPDATES_WRITTEN, 32'hffffffff, 32'h0, "UPDATES_WRITTEN reset value");
 
+    // Core reset with the synchronizer bypassed
+    note("core reset through the test_mode bypass");
+    next_test_mode = 1'b1;
+    core_reset_assert();
+    wait_cycles(4);
+    expect_register(STATUS, 32'h10, 32'h0, "STATUS.CORE_READY low in a bypassed core reset");
+    core_reset_release();
+    wait_cycles(4);
+    expect_register(STATUS, 32'h10, 32'h10, "STATUS.CORE_READY after a bypassed core reset");
+    next_test_mode = 1'b0;
+    wait_cycles(4);
+
     // Read-write fields, byte strobes and saturation of the shift
     patterns = '{16'hffff, 16'h0000, 16'ha5a5, 16'h5a5a, 16'h8001};
     for (int r = 0; r < 4; r++) begin

@@ -8,17 +8,38 @@ revisions, A and B, that differ only in the lanes' rounding and the ID register.
 Views
 -----
 
-.. list-table::
+.. list-table:: Files that ``make views`` writes to ``build/views``
    :header-rows: 1
 
    * - View
-     - Made by
-   * - GDS, LEF abstract
-     - ``make views``
-   * - Liberty timing model at the slow, typical and fast corners
-     - ``make views``, one session a corner
-   * - Netlist, SPEF, SDC
-     - ``make views``
+     - File
+     - Size
+   * - GDS, a copy of the routed layout's
+     - ``almada_tsdf.gds``
+     - 76 MB
+   * - LEF abstract, 2691.36 by 1682.10 um
+     - ``almada_tsdf.lef``
+     - 0.8 MB
+   * - Liberty timing model, slow corner (1.08 V, 125 C)
+     - ``almada_tsdf_slow.lib``
+     - 1.1 MB
+   * - Liberty timing model, typical corner (1.20 V, 25 C)
+     - ``almada_tsdf_typ.lib``
+     - 1.1 MB
+   * - Liberty timing model, fast corner (1.32 V, -40 C)
+     - ``almada_tsdf_fast.lib``
+     - 1.1 MB
+   * - Netlist without fill cells
+     - ``almada_tsdf.v``
+     - 7.7 MB
+   * - SPEF at the slow, typical and fast corners, all three from the kit's one
+       extraction model
+     - ``almada_tsdf_slow.spef``, ``almada_tsdf_typ.spef``,
+       ``almada_tsdf_fast.spef``
+     - 89 MB each
+   * - SDC of the functional mode after the clock tree
+     - ``almada_tsdf.sdc``
+     - 0.2 MB
 
 Each Liberty view is written from the constraints without the driving cells, in a
 session with one corner loaded, so its clock-to-output figures belong to that

@@ -8,7 +8,7 @@ RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_THREADS=$(THREADS)
 FLOW_COMMON = flow/settings.tcl flow/flow.mk tools/tools.mk
 
-.PHONY: synth floorplan place route gds picture final-picture clock-report check-floorplan check-floorplan-bad early FORCE
+.PHONY: synth floorplan place route gds views check-views-bad picture final-picture clock-report check-floorplan check-floorplan-bad early FORCE
 
 # Redo a stage only when the content of its inputs changes
 # The stamp holds the command and the inputs' sha256 sums. It is rewritten only after the stage
@@ -73,6 +73,39 @@ GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 gds: route
 	$(call content_stage,$(FLOW_DIR)/gds.stamp,flow/gds.py $(FLOW_DIR)/9_route.def,$(FLOW_DIR)/almada_tsdf.gds,\
 		$(GDS_PYTHON) flow/gds.py $(FLOW_DIR)/9_route.def $(FLOW_DIR)/almada_tsdf.gds > $(FLOW_DIR)/gds.log 2>&1)
+
+# Hand-off views of the routed layout
+# The abstract, netlist and constraints come from one session, and each corner's timing model and
+# parasitics from a session of its own. Stamps and logs stay in the flow folder.
+VIEWS_DIR ?= build/views
+VIEWS_ENV = $(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR)
+VIEWS_INPUTS = flow/views.tcl $(FLOW_COMMON) $(SDC_FILES) constraints/almada_tsdf_views.sdc $(FLOW_DIR)/9_route.odb
+views: route gds
+	@mkdir -p $(VIEWS_DIR)
+	$(call content_stage,$(FLOW_DIR)/views_block.stamp,$(VIEWS_INPUTS),$(VIEWS_DIR)/almada_tsdf.lef,\
+		$(VIEWS_ENV) VIEWS_SESSION=block $(PNR) flow/views.tcl > $(FLOW_DIR)/views_block.log 2>&1)
+	$(call content_stage,$(FLOW_DIR)/views_slow.stamp,$(VIEWS_INPUTS),$(VIEWS_DIR)/almada_tsdf_slow.lib,\
+		$(VIEWS_ENV) VIEWS_SESSION=slow $(PNR) flow/views.tcl > $(FLOW_DIR)/views_slow.log 2>&1)
+	$(call content_stage,$(FLOW_DIR)/views_typ.stamp,$(VIEWS_INPUTS),$(VIEWS_DIR)/almada_tsdf_typ.lib,\
+		$(VIEWS_ENV) VIEWS_SESSION=typ $(PNR) flow/views.tcl > $(FLOW_DIR)/views_typ.log 2>&1)
+	$(call content_stage,$(FLOW_DIR)/views_fast.stamp,$(VIEWS_INPUTS),$(VIEWS_DIR)/almada_tsdf_fast.lib,\
+		$(VIEWS_ENV) VIEWS_SESSION=fast $(PNR) flow/views.tcl > $(FLOW_DIR)/views_fast.log 2>&1)
+	$(call content_stage,$(FLOW_DIR)/views_gds.stamp,$(FLOW_DIR)/almada_tsdf.gds,$(VIEWS_DIR)/almada_tsdf.gds,\
+		cp $(FLOW_DIR)/almada_tsdf.gds $(VIEWS_DIR)/almada_tsdf.gds)
+	@grep '^worst slack' $(FLOW_DIR)/views_slow.log $(FLOW_DIR)/views_typ.log $(FLOW_DIR)/views_fast.log
+	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(FLOW_DIR)/9_route.def --gds $(FLOW_DIR)/almada_tsdf.gds
+
+# Show that the views check finds a missing view
+# The check runs on a linked copy of the views without the fast timing model.
+check-views-bad: views
+	@rm -rf $(VIEWS_DIR)_bad
+	@cp -al $(VIEWS_DIR) $(VIEWS_DIR)_bad
+	@rm $(VIEWS_DIR)_bad/almada_tsdf_fast.lib
+	@if python3 scripts/check_views.py --views $(VIEWS_DIR)_bad --def $(FLOW_DIR)/9_route.def; then \
+		rm -rf $(VIEWS_DIR)_bad; echo "check-views-bad: the check passed a missing view"; exit 1; \
+	else \
+		rm -rf $(VIEWS_DIR)_bad; echo "check-views-bad: the check failed as it must"; \
+	fi
 
 # Clock tree report of the routed layout
 clock-report: route

@@ -133,8 +133,15 @@ if {$sdc_mode eq "func"} {
     set_output_delay {*}$register_edge -min 0.0 [get_ports $register_outputs]
 }
 
-# Scan chains in both modes
-set_input_delay {*}$core_edge -max 4.0 [get_ports {scan_in[*]}]
+# Scan chains
+# The tester owns the scan pins in shift mode, with a quarter of its period; in functional mode
+# they carry only the chain ends and an idle input.
+if {$sdc_mode eq "func"} {
+    set scan_budget 4.0
+} else {
+    set scan_budget 10.0
+}
+set_input_delay {*}$core_edge -max $scan_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$core_edge -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_edge -max 4.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_edge -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core_edge -min 0.0 [get_ports {scan_out[*]}]

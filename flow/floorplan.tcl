@@ -12,12 +12,13 @@ foreach lib $slow_libs {
 read_verilog $netlist
 link_design $top
 
-# Keep the rounding nets
-# The rounding change rewires round_bias and round_select of each lane in place, so repair must
-# neither buffer nor rebuild them. The flag stays in the database for every later step.
+# Keep the rounding bias nets
+# The rounding change swaps each lane's round_bias tie in place, so repair must neither buffer nor
+# rebuild that net. round_select drives the whole integer select and is left to repair, because
+# buffering keeps its name on the driver's side, where the change rewires it.
 set kept 0
 foreach net [[ord::get_db_block] getNets] {
-    if {[string match *.round_bias [$net getName]] || [string match *.round_select [$net getName]]} {
+    if {[string match bank*.round_bias [$net getName]]} {
         $net setDoNotTouch 1
         incr kept
     }

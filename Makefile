@@ -9,7 +9,7 @@ FIRST_RELEASE = b57ba0301627e467e190ff78145efe782695f476
 
 SIGNOFF_CONFIG = signoff/almada_tsdf.toml
 
-.PHONY: all test ci model-test cycle-match bench signoff help check-placed check-placed-bad
+.PHONY: all test ci model-test cycle-match cycle-match-bad loop-paths bench signoff help check-placed check-placed-bad
 
 all: place
 
@@ -28,6 +28,25 @@ bench:
 # Lockstep run of the first release against the current RTL
 cycle-match:
 	python3 scripts/cycle_match.py --first $(FIRST_RELEASE) --out build/cycle_match --jobs $(THREADS)
+
+# Show that the cycle match finds a ready one cycle late
+cycle-match-bad:
+	@python3 scripts/cycle_match.py --first $(FIRST_RELEASE) --out build/cycle_match_bad --jobs $(THREADS) \
+		--patch tests/cases/cycle_match_late_ready.patch > build/cycle_match_bad.log 2>&1; \
+	status=$$?; \
+	cat build/cycle_match_bad.log; \
+	if [ $$status -ne 0 ] && grep -q '^cycle-match: .*, cycle mismatch' build/cycle_match_bad.log; then \
+		echo "cycle-match-bad: the cycle match found the late ready as it must"; \
+	else \
+		echo "cycle-match-bad: the cycle match did not report a cycle mismatch"; exit 1; \
+	fi
+
+# Worst accept and lane loop paths of the placed design
+loop-paths: place
+	$(FLOW_ENV) $(PNR) scripts/loop_paths.tcl > $(FLOW_DIR)/loop_paths.log 2>&1; \
+	status=$$?; \
+	grep '^loop_paths' $(FLOW_DIR)/loop_paths.log; \
+	exit $$status
 
 # Constraints, macros and supplies of the placed design
 check-placed: place
@@ -51,5 +70,7 @@ help:
 	@echo "make test         continuous integration checks"
 	@echo "make model        Murphi models (outside CI)"
 	@echo "make cycle-match  first release against the current RTL"
+	@echo "make cycle-match-bad  the cycle match on a deliberately late ready"
+	@echo "make loop-paths   worst accept and lane loop paths after placement"
 	@echo "make place        synthesis through detailed placement"
 	@echo "make signoff      whole sign-off run"

@@ -194,8 +194,7 @@ module almada_tsdf #(
     wire [1:0]   point_valid;
     wire [1:0]   point_ready;
     wire [15:0]  point_sequence;
-    wire [7:0]   point_update_valid;
-    wire [31:0]  point_update_bank;
+    wire [8*BANKS-1:0] point_bank_mask;
     wire [71:0]  point_update_address;
     wire [1:0]   point_update_half;
     wire [127:0] point_update_distance;
@@ -207,6 +206,8 @@ module almada_tsdf #(
     wire [1:0]   port_valid = {pt1_valid, pt0_valid};
     wire [115:0] port_data = {pt1_data[57:0], pt0_data[57:0]};
     wire [1:0]   port_ready;
+    wire [1:0]   port_push = port_valid & port_ready;
+    wire [15:0]  port_sequence = {pt1_data[57:50], pt0_data[57:50]};
 
     assign pt0_ready = port_ready[0];
     assign pt1_ready = port_ready[1];
@@ -252,8 +253,7 @@ module almada_tsdf #(
                 .out_valid(point_valid[c]),
                 .out_ready(point_ready[c]),
                 .out_sequence(point_sequence[8*c +: 8]),
-                .update_valid(point_update_valid[4*c +: 4]),
-                .update_bank(point_update_bank[16*c +: 16]),
+                .update_bank_mask(point_bank_mask[4*BANKS*c +: 4*BANKS]),
                 .update_address(point_update_address[36*c +: 36]),
                 .update_half(point_update_half[c]),
                 .update_distance(point_update_distance[64*c +: 64]),
@@ -283,12 +283,13 @@ module almada_tsdf #(
         .point_valid(point_valid),
         .point_ready(point_ready),
         .point_sequence(point_sequence),
-        .point_update_valid(point_update_valid),
-        .point_update_bank(point_update_bank),
+        .point_bank_mask(point_bank_mask),
         .point_update_address(point_update_address),
         .point_update_half(point_update_half),
         .point_update_distance(point_update_distance),
         .point_update_weight(point_update_weight),
+        .port_push(port_push),
+        .port_sequence(port_sequence),
         .skid_valid(skid_valid),
         .skid_sequence(skid_sequence),
         .stage_valid(stage_valid),

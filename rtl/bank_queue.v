@@ -14,7 +14,8 @@ module bank_queue #(
 );
 
     localparam POINTER_WIDTH = (DEPTH > 1) ? $clog2(DEPTH) : 1;
-    localparam [POINTER_WIDTH-1:0] LAST = DEPTH - 1;
+    localparam integer LAST_INDEX = DEPTH - 1;
+    localparam [POINTER_WIDTH-1:0] LAST = LAST_INDEX[POINTER_WIDTH-1:0];
 
     reg [POINTER_WIDTH-1:0] write_pointer;
     reg [POINTER_WIDTH-1:0] read_pointer;

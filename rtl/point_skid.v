@@ -32,8 +32,9 @@ module point_skid #(
     wire first_load = first_from_second | first_from_input;
     wire second_load = push & first_valid & ~pop;
 
+    wire second_held = second_valid | (push & first_valid);
     wire first_valid_next = (first_valid & ~pop) | second_valid | push;
-    wire second_valid_next = (second_valid & ~pop) | second_load;
+    wire second_valid_next = second_held & ~pop;
 
     // Count the entries
     always @(posedge clk or negedge rst_n) begin
@@ -72,8 +73,10 @@ module point_skid #(
         .gated_clk(second_clk)
     );
 
+    // Refill the first entry from the second one while it is valid
+    // No push meets a valid second entry, so the select needs no pop and stays off the ready path.
     always @(posedge first_clk) begin
-        if (first_from_second)
+        if (second_valid)
             first_data <= second_data;
         else
             first_data <= in_data;

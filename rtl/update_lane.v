@@ -107,17 +107,13 @@ module update_lane #(
     assign read_data = stored_word;
 
     // Take the word written at the previous edge when it has the same address.
-    // The forwarding register keeps the written word as its two voxels and the half, so that
-    // the half select sits here in stage A and not behind the multiply-add.
+    // The forwarding register keeps the written word as its two voxels, so that the half select
+    // sits here in stage A and not behind the multiply-add. The address and half compares are
+    // registered a cycle ahead (see below).
     reg  [23:0] forward_voxel;
     reg  [23:0] forward_other_voxel;
-    reg         forward_half;
-    reg  [8:0]  forward_address;
-    wire        forward_hit;
-    wire        same_half;
-
-    assign forward_hit = forward_valid & (forward_address == issue_address);
-    assign same_half = (forward_half == issue_half);
+    reg         forward_hit;
+    reg         same_half;
 
     // Pick the voxel
     wire [23:0] old_voxel;
@@ -205,6 +201,28 @@ module update_lane #(
         end
     end
 
+    // Compare with the predecessor one edge ahead
+    // While an update waits for its read, a same-word predecessor two cycles ahead is in stage B,
+    // and both addresses and halves are registers. Stage A then reads the compares as registers.
+    wire select_clk;
+
+    clock_gate select_gate (
+        .clk         (clk),
+        .enable      (issue_valid),
+        .test_enable (scan_en),
+        .gated_clk   (select_clk)
+    );
+
+    always @(posedge select_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            forward_hit <= 1'b0;
+            same_half <= 1'b0;
+        end else begin
+            forward_hit <= update_valid & (update_address == issue_address);
+            same_half <= (update_half == issue_half);
+        end
+    end
+
     // Hold the rounding bias low for revision A.
     // A kept tie cell drives it because synthesis drops the name of a constant wire and sweeps
     // the bias row behind it. Revision B ties this net high.
@@ -252,13 +270,9 @@ module update_lane #(
         if (!rst_n) begin
             forward_voxel <= 24'd0;
             forward_other_voxel <= 24'd0;
-            forward_half <= 1'b0;
-            forward_address <= 9'd0;
         end else begin
             forward_voxel <= new_voxel;
             forward_other_voxel <= update_other_voxel;
-            forward_half <= update_half;
-            forward_address <= update_address;
         end
     end
 

@@ -18,8 +18,7 @@ module voxelizer #(
     output        out_valid,
     input         out_ready,
     output [7:0]  out_sequence,
-    output [3:0]  update_valid,
-    output [15:0] update_bank,
+    output [4*BANKS-1:0] update_bank_mask,
     output [35:0] update_address,
     output        update_half,
     output [63:0] update_distance,
@@ -34,7 +33,6 @@ module voxelizer #(
     localparam [4:0] AXIS_LAST = (CAMERA == 0) ? 5'd15 : 5'd31;
     localparam [4:0] AXIS_BEFORE_LAST = AXIS_LAST - 5'd1;
     localparam [3:0] BANK_COUNT = BANKS[3:0];
-    localparam [3:0] LAST_BANK = BANK_COUNT - 4'd1;
     localparam [5:0] BANKS_TIMES_1 = {2'b00, BANK_COUNT};
     localparam [5:0] BANKS_TIMES_2 = {1'b0, BANK_COUNT, 1'b0};
     localparam [5:0] BANKS_TIMES_4 = {BANK_COUNT, 2'b00};
@@ -64,18 +62,27 @@ module voxelizer #(
     reg [7:0]  v3_sequence;
     reg [1:0]  v3_weight;
     reg        v3_half;
-    reg [3:0]  v3_update_valid;
-    reg [15:0] v3_bank;
+    reg [4*BANKS-1:0] v3_bank_mask;
     reg [35:0] v3_address;
     reg [63:0] v3_distance;
 
     // Advance the stages
-    wire v3_leave = v3_valid & (~v3_keep | out_ready);
-    wire v3_take = v2_valid & (~v3_valid | v3_leave);
-    wire v2_take = v1_valid & (~v2_valid | v3_take);
-    wire v1_take = in_valid & (~v1_valid | v2_take);
+    // A stage has room when some stage from it to V3 is empty or holds a dropped point, or when the
+    // router takes the point in V3. Written this way, out_ready from the router enters every take
+    // at its last gate.
+    wire v3_full = v3_valid & v3_keep;
+    wire v2_full = v2_valid & v3_full;
+    wire v1_full = v1_valid & v2_full;
+    wire v3_room = ~v3_full | out_ready;
+    wire v2_room = ~v2_full | out_ready;
+    wire v1_room = ~v1_full | out_ready;
 
-    assign in_ready = ~v1_valid | v2_take;
+    wire v3_leave = v3_valid & v3_room;
+    wire v3_take = v2_valid & v3_room;
+    wire v2_take = v1_valid & v2_room;
+    wire v1_take = in_valid & v1_room;
+
+    assign in_ready = v1_room;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -222,10 +229,26 @@ module voxelizer #(
     wire [15:0] clip_far = clip(distance_far);
     wire [15:0] clip_farthest = clip(distance_farthest);
 
-    // Step the banks
-    wire [3:0] bank_near = (v2_bank == 4'd0) ? LAST_BANK : v2_bank - 4'd1;
-    wire [3:0] bank_far = (v2_bank == LAST_BANK) ? 4'd0 : v2_bank + 4'd1;
-    wire [3:0] bank_farthest = (v2_bank >= LAST_BANK - 4'd1) ? v2_bank + 4'd2 - BANK_COUNT : v2_bank + 4'd2;
+    // Decode the banks one-hot
+    // The router reads the masks straight from its head, so the decode sits here, a stage early.
+    // The other three banks are rotations of the point's own bank.
+    wire [BANKS-1:0] mask_own;
+    wire [BANKS-1:0] mask_near;
+    wire [BANKS-1:0] mask_far;
+    wire [BANKS-1:0] mask_farthest;
+
+    genvar b;
+
+    generate
+        for (b = 0; b < BANKS; b = b + 1) begin : bank_decode
+            localparam [3:0] NUMBER = b;
+
+            assign mask_own[b] = (v2_bank == NUMBER);
+            assign mask_near[b] = mask_own[(b + 1) % BANKS];
+            assign mask_far[b] = mask_own[(b + BANKS - 1) % BANKS];
+            assign mask_farthest[b] = mask_own[(b + BANKS - 2) % BANKS];
+        end
+    endgenerate
 
     // Step the axis index
     wire [4:0] axis_index = (CAMERA == 0) ? {1'b0, v2_z} : v2_y;
@@ -248,8 +271,10 @@ module voxelizer #(
         v3_sequence <= v2_sequence;
         v3_weight <= v2_weight;
         v3_half <= v2_half;
-        v3_update_valid <= {4{v2_keep}} & {farthest_inside, far_inside, 1'b1, near_inside};
-        v3_bank <= {bank_farthest, bank_far, v2_bank, bank_near};
+        v3_bank_mask <= {mask_farthest & {BANKS{v2_keep & farthest_inside}},
+                         mask_far & {BANKS{v2_keep & far_inside}},
+                         mask_own & {BANKS{v2_keep}},
+                         mask_near & {BANKS{v2_keep & near_inside}}};
         v3_address <= {address_farthest, address_far, address_own, address_near};
         v3_distance <= {clip_farthest, clip_far, v2_base, clip_near};
     end
@@ -258,8 +283,7 @@ module voxelizer #(
     assign out_valid = v3_valid & v3_keep;
     assign dropped = v3_valid & ~v3_keep;
     assign out_sequence = v3_sequence;
-    assign update_valid = v3_update_valid;
-    assign update_bank = v3_bank;
+    assign update_bank_mask = v3_bank_mask;
     assign update_address = v3_address;
     assign update_half = v3_half;
     assign update_distance = v3_distance;

@@ -93,6 +93,7 @@ def main():
     parser.add_argument("--first", required=True, help="commit of the first RTL release")
     parser.add_argument("--out", default="build/cycle_match")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--patch", help="patch applied to the current RTL's copy only, with paths as in the repository")
     args = parser.parse_args()
 
     out = (ROOT / args.out).resolve()
@@ -109,6 +110,21 @@ def main():
     subprocess.run(["tar", "-x", "-C", first, "--strip-components=1"], input=archive, check=True)
     for path in design["files"]:
         shutil.copy(ROOT / path, current / Path(path).name)
+
+    # patch the current copy
+    # The patch names files by their repository paths, so it is applied in a tree laid out as the
+    # repository and the patched files are copied over the flat current copy.
+    if args.patch:
+        patch = (ROOT / args.patch).resolve()
+        print(f"cycle-match: applying {args.patch} to the current copy", flush=True)
+        tree = out / "patched"
+        for path in design["files"]:
+            (tree / path).parent.mkdir(parents=True, exist_ok=True)
+            shutil.copy(ROOT / path, tree / path)
+        if run(["patch", "-p1", "--batch", "--forward", "-i", patch], out / "patch.log", cwd=tree):
+            sys.exit(f"cycle-match: the patch does not apply, see {out / 'patch.log'}")
+        for path in design["files"]:
+            shutil.copy(tree / path, current / Path(path).name)
 
     # rename both copies apart
     first_files = rename_modules(first, "_first")
@@ -130,6 +146,7 @@ def main():
     # run every bench run
     period = design["clocks"][0]["period_ns"]
     failed = 0
+    mismatched = 0
     total = 0
     for plusargs in bench["plusargs"]:
         name = plusargs.replace("+", "").replace(" ", ",")
@@ -144,9 +161,18 @@ def main():
         cycles = int(summary.group(1)) if summary else 0
         total += cycles
         failed += 0 if passed else 1
-        print(f"cycle-match: {name}: {cycles} cycles, {'match' if passed else 'MISMATCH or failure, see ' + str(log)}", flush=True)
+        if "CYCLE MISMATCH" in text:
+            mismatched += 1
+            first_mismatch = next(line for line in text.splitlines() if "CYCLE MISMATCH" in line)
+            outcome = "cycle mismatch, " + first_mismatch[first_mismatch.index("CYCLE MISMATCH"):].rstrip('"')
+        elif passed:
+            outcome = "match"
+        else:
+            outcome = f"bench failure without a cycle mismatch, see {log}"
+        length = f"{cycles} cycles" if summary else "stopped early"
+        print(f"cycle-match: {name}: {length}, {outcome}", flush=True)
 
-    print(f"cycle-match: {total} cycles compared over {len(bench['plusargs'])} runs")
+    print(f"cycle-match: {total} cycles compared over {len(bench['plusargs'])} runs, {mismatched} runs with a cycle mismatch")
     print(f"{len(bench['plusargs']) - failed} passed, {failed} failed")
     return 1 if failed else 0
 

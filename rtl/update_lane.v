@@ -300,7 +300,7 @@ module update_lane #(
     );
 
     // Check the port sharing
-    read_write_apart: assert property (@(posedge clk) disable iff (!rst_n) !(sram_read && sram_write));
-    idle_during_page: assert property (@(posedge clk) disable iff (!rst_n) !(page_active && !idle));
+    read_write_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(sram_read && sram_write));
+    idle_during_page: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(page_active && !idle));
 
 endmodule

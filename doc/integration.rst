@@ -82,6 +82,7 @@ AXI4-Lite port, clocks, resets and scan pins are on the west edge. Signals use
 Metal2 to Metal5. The supply pins ``VDD`` and ``VSS`` are TopMetal1 stripes running
 north to south. TopMetal2 is free for the chip.
 
-The block's static IR drop is measured from its TopMetal1 pins, and the 3% limit
-is the block's own. The chip grid's drop to those pins adds to it, so the chip
-must budget its own share separately.
+The block's static IR drop is measured from its TopMetal1 pins. The chip grid's
+drop to those pins adds to it, so the 3% limit of each rail is shared out: the
+block keeps its own drop within 1.5%, and the chip must keep its drop to the
+block's pins within the other 1.5%.

@@ -58,3 +58,22 @@ output_ns = [0.0, 10.0]
 [[timing.macro_pin]]
 name = ["bank*.u_lane.memory.memory/A_DOUT*"]
 reason = "the SRAM's Liberty gives A_DOUT a max_capacitance of 6.4e-14 pF, a farad value in a pF unit that no wire meets; the SDC holds these pins to 64 fF"
+
+# Block share of the IR-drop limit
+# The chip grid's drop to the TopMetal1 pins adds to the block's, so the block keeps half of the
+# 3% for itself.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.5
+
+# Power from the spread-scene workload
+# The window is the run's steady state, as the bench reports it.
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
+# Decks
+# Over 10,000 cells the extra rules are left out, as at a release.
+[decks]
+extra_rules = false

@@ -1,0 +1,104 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at the slow corner in ``func``
+with 5% derates and 250 ps of setup uncertainty; hold is the worst of the fast and
+slow corners. Figures from the router's own estimate are marked "flow", those from
+``signoff`` are marked "sign-off". Area is the standard-cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Banks
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow (tracks)
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 1
+     - 12 and 10
+     - synthesis
+     - met
+     - 0
+     -
+     -
+     -
+     -
+     - :doc:`bank_count`
+   * - 2
+     - 12
+     - detailed placement
+     - +0.880 (flow)
+     - 0
+     - -0.507 (ideal clocks)
+     - 0 estimated
+     -
+     -
+     - :doc:`first_placement`
+   * - 3
+     - 12
+     - global route
+     - +0.65 (flow)
+     - 0
+     -
+     - 99
+     -
+     -
+     - :doc:`channel_overflow`
+   * - 4
+     - 12
+     - routed, sign-off timing and layout
+     - +0.570 (sign-off)
+     - 0
+     - -0.012 (shift)
+     - 0
+     - 0
+     -
+     - :doc:`first_route`
+   * - 5
+     - 10
+     - routed, sign-off timing and layout
+     - +0.299 (sign-off)
+     - 0
+     - +0.053
+     - 0
+     - 0
+     -
+     - :doc:`clock_match`
+   * - 6
+     - 10
+     - routed, sign-off timing and layout
+     - +0.812 (sign-off)
+     - 0
+     - +0.037
+     - 0
+     - 0
+     - 949,250
+     - :doc:`clock_match`
+   * - 7
+     - 10
+     - detailed placement, first release against restructured
+     - +0.885 / +0.877 (flow)
+     - 0
+     -
+     -
+     -
+     -
+     - :doc:`restructure`
+   * - 8
+     - 10
+     - global route
+     - +0.246 (flow)
+     - 0
+     - +0.046 (flow)
+     - 1
+     -
+     -
+     - :doc:`channel_overflow`
+
+The cycle match of the restructured RTL against the first release is recorded
+in :doc:`cycle_match`.

@@ -43,8 +43,13 @@ read_sdc -read_dir /opt/signoff $sdc_file
 
 # Keep the revision B nets and the clock gates
 # The rounding ECO rewires round_bias and round_select in place, so both nets keep their names and
-# drivers. An always-enabled clock gate would otherwise be dissolved.
+# drivers. Its tie test reads the two rows of each lane's 15 fraction columns, which synthesis
+# would otherwise merge into the carry logic. An always-enabled clock gate would otherwise be
+# dissolved.
 set_dont_touch [get_nets -hierarchical {*round_bias *round_select}]
+for {set column 0} {$column < 15} {incr column} {
+    set_dont_touch [get_nets -hierarchical [list "*fold.sum_row\\\[$column\\\]" "*fold.carry_row\\\[$column\\\]"]]
+}
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
 # Synthesize

@@ -52,9 +52,9 @@ floorplan: synth
 
 # Global placement, repair and detailed placement
 place: floorplan
-	$(call content_stage,$(FLOW_DIR)/6_place.stamp,flow/place.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_DIR)/5_grid.odb,$(FLOW_DIR)/6_place.odb,\
+	$(call content_stage,$(FLOW_DIR)/6_place.stamp,flow/place.tcl flow/spares.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_DIR)/5_grid.odb,$(FLOW_DIR)/6_place.odb,\
 		$(FLOW_ENV) $(PNR) flow/place.tcl > $(FLOW_DIR)/6_place.log 2>&1)
-	@grep -E '^(worst slack|tns|Design area)|GRT-9041' $(FLOW_DIR)/6_place.log
+	@grep -E '^(worst slack|tns|Design area|spares: [0-9]+ cells)|GRT-9041' $(FLOW_DIR)/6_place.log
 
 # Scan chains, clock trees and routing
 route: place

@@ -9,8 +9,12 @@ set_routing_layers -signal $signal_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
 
+# Keep the rounding nets and find the spares' places
+source flow/spares.tcl
+
 # Place globally
 global_placement -timing_driven -routability_driven -density $place_density
+place_spares
 estimate_parasitics -placement
 report_design_area
 

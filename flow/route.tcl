@@ -12,11 +12,26 @@ foreach {layer adjustment} $routing_layer_adjustments {
 }
 set_dont_use $dont_use_cells
 
+# Clear the congestion markers of an earlier route
+# The router keeps its overflow markers in the database and, when a route adds none, writes the
+# earlier route's markers into the new congestion report (GRT-1279). Delete them and the old report
+# before each route, so that the report holds only that route's overflow.
+proc clear_congestion {file} {
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$category ne "NULL" && $category ne ""} {
+        odb::dbMarkerCategory_destroy $category
+    }
+    file delete $file
+}
+
 # Route globally
-# The router writes the congestion report only when some gcell edge overflows.
+# The router writes the congestion report only when some gcell edge overflows. A single gcell at
+# an SRAM corner beside a channel mouth, where the clock trunk meets the lane nets, kept one track
+# of overflow after the default 50 rounds, so the router gets more rounds to detour around it.
 set congestion_file $flow_dir/reports/congestion.rpt
-file delete $congestion_file
-global_route -allow_congestion -verbose -congestion_report_file $congestion_file
+clear_congestion $congestion_file
+global_route -allow_congestion -verbose -congestion_iterations $route_congestion_rounds \
+    -congestion_report_file $congestion_file
 
 # Repair timing on the global routes
 # scan_en is left free during hold repair, as after the tree, so that shift paths keep their hold.
@@ -31,8 +46,9 @@ detailed_placement
 
 # Route globally again
 # An incremental route after the repairs left a track of overflow that a full route clears.
-file delete $congestion_file
-global_route -allow_congestion -verbose -congestion_report_file $congestion_file
+clear_congestion $congestion_file
+global_route -allow_congestion -verbose -congestion_iterations $route_congestion_rounds \
+    -congestion_report_file $congestion_file
 
 # Find the lane channels and the spine from the macros
 set columns [dict create]

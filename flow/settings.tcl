@@ -40,10 +40,12 @@ set core_margin_x [expr {63 * $site_width}]
 set signal_layers Metal2-Metal5
 
 # Macros
-# The halo on the pin side is small so that each lane sits against its own SRAM's pins.
+# The halo on the pin side is small so that each lane sits against its own SRAM's pins. At 4 um,
+# cells right under a pin edge left one gcell of vertical overflow among the pin wires, so the
+# halo keeps two rows more clear.
 set macro_west_offset 60.0
 set macro_pair_gap 30.0
-set macro_halo_pins 4.0
+set macro_halo_pins 8.0
 set macro_halo_back 10.0
 set macro_halo_sides 10.0
 
@@ -115,6 +117,7 @@ set hold_setup_margin 0.4
 # gcells that the SRAM corners cut in half. The detailed router finds free tracks there, and it is
 # fast enough that the smaller adjustment costs little time.
 set routing_layer_adjustments {Metal2 0.1 Metal3 0.1 Metal4 0.1 Metal5 0.1}
+set route_congestion_rounds 150
 set channel_mouth_width 60.0
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10

@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work began, and a
 second review of the plan followed. Each row gives the failing case, its
 severity, the fix that the specification adopted, and the test or run that
-covers it. Bench runs are named by their ``+test`` argument.
+covers it. Bench runs are named by their ``+test`` argument, and flow runs by
+their number in the runs table.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +29,9 @@ covers it. Bench runs are named by their ``+test`` argument.
        previous write, so one of them is lost.
      - high
      - Lanes issue only on one parity of the block-wide ``phase``.
-     - bench ``lane`` (gaps 2 to 5), lane model (no edge with a read and a
-       write; the any-gap variant fails)
+     - lane unit test (issue gaps 2 to 5), bench ``lane`` (port spacings 1 to
+       5), lane model (no edge with a read and a write; the any-gap variant
+       fails)
    * - R3
      - Rounding in revision B after a plain truncating adder needs a 16-bit
        increment, over 400 cells in all.
@@ -37,7 +39,8 @@ covers it. Bench runs are named by their ``+test`` argument.
      - Bias row ``round_bias`` and carry-select select ``round_select`` in
        revision A, rewired by the ECO.
      - model tests (worked cases, tree formulation against the rounding
-       definition), bench ``lane`` (revision A cases), trial ECO count
+       definition), bench ``lane`` and lane unit test (revision A cases). No
+       instance count of the ECO is recorded yet.
    * - R4
      - With equal sequences camera 0 wins every shared bank and camera 1
        starves.
@@ -62,19 +65,21 @@ covers it. Bench runs are named by their ``+test`` argument.
      - The first floorplan fits only 11 or 12 banks and its alleys are full.
      - medium
      - Two macro columns against the core's sides with a central spine.
-     - floorplan and global route at the chosen ``BANKS`` (runs table)
+     - floorplan and global route at the chosen ``BANKS`` (runs 6 and 8)
    * - R8
      - The register clock tree arrives about 2 ns before the core tree, so
        configuration bits miss hold.
      - medium
      - Match the ``clk_reg`` insertion delay to ``clk_core`` at the register
        file.
-     - clock latency report after the tree
+     - clock latency after the tree (run record *Clock match at the register
+       file*, runs 5 and 6)
    * - R9
      - The cell count is taken at synthesis, the target as placed.
      - medium
      - Choose ``BANKS`` on synthesized logic cells and record the placed count.
-     - runs table (both counts)
+     - run records *Bank count* (synthesized cells) and *Clock match at the
+       register file* (placed cells)
    * - R10
      - Counters on the register clock cannot count core events.
      - medium
@@ -83,8 +88,10 @@ covers it. Bench runs are named by their ``+test`` argument.
    * - R11
      - A restructuring that adds a cycle breaks the cycle match.
      - medium
-     - The first release fixes every latency that the ports see.
-     - ``make cycle-match``
+     - The first release (commit b57ba03) fixes every latency that the ports
+       see, and every later RTL is run against it in lockstep.
+     - ``make cycle-match``, no mismatch on the restructured RTL over the nine
+       bench runs (run record *Cycle match*)
    * - R12
      - Distance saturation can never fire, and the first update needs a factor
        of exactly 1.
@@ -106,7 +113,7 @@ covers it. Bench runs are named by their ``+test`` argument.
      - high
      - Both resets are synchronized in assertion and release; the copy happens
        only in a cycle with the request still set.
-     - bench ``reset_core``, ``reset_reg``; timing of reset paths
+     - bench ``reset_core``, ``reset_reg``, sign-off timing (run 6)
    * - S3
      - A tie flag that toggles on every contested grant locks to the lane's
        pop parity, so one camera never advances.
@@ -126,4 +133,4 @@ covers it. Bench runs are named by their ``+test`` argument.
      - The constraints add a pin-skew allowance to the uncertainty between the
        clocks, and the integration notes state the skew that the chip must
        keep.
-     - timing in ``func`` (paths between the clocks)
+     - sign-off timing in ``func``, paths between the clocks (runs 5 and 6)

@@ -136,7 +136,7 @@ A point port accepts one point a cycle at most. ``ready`` falls:
 * when the skid buffer is full.
 
 The block sustains one point per camera every two cycles on a spread scene at
-12 banks, measured by the testbench as ``FIGURE points_per_kcycle``.
+ten banks, measured by the testbench as ``FIGURE points_per_kcycle``.
 
 Brick port
 ----------
@@ -229,17 +229,19 @@ written.
    * - 0x28
      - ID
      - RO
-     - see fields
+     - 0x0A0A at ten banks
      - bits 7:0 ``BANKS``; bits 15:8 revision, 0x0A for A and 0x0B for B
 
-APPLIED is cleared by a write to any of 0x08 to 0x18, even of the same value, and
-by a register reset. It is set when the core acknowledges an apply, or when the
-core copies the registers at the end of its own reset while the register file is
-out of reset. After both resets end together it therefore reads 0 until the next
-apply, although the core then holds the reset values. The counters read 0 while
-the core is in reset. Unused register bits read 0. A start with PAGE_OP 0 runs
-an empty operation that ends at once, and PAGE_OP cannot change while START
-reads 1. VOXEL_SHIFT saturates on bits 3:0 of the written value.
+APPLIED is cleared by a write to any of 0x08 to 0x18, even of the same value or
+with no byte strobe set, and by a register reset. It is set when the core
+acknowledges an apply, or when the core copies the registers at the end of its
+own reset while the register file is out of reset. After both resets end
+together it therefore reads 0 until the next apply, although the core then
+holds the reset values, and STATUS reads 0x12 (EMPTY and CORE_READY) while the
+core is idle. The counters read 0 while the core is in reset. Unused register
+bits read 0. A start with PAGE_OP 0 runs an empty operation that ends at once,
+and PAGE_OP cannot change while START reads 1. VOXEL_SHIFT saturates on bits
+3:0 of the written value.
 
 An apply is complete when the ports are released. A core reset clears a pending
 page request without setting REFUSED.
@@ -270,8 +272,10 @@ Where requests meet
    * - Page start during traffic
      - The operation starts when the pipelines are empty, so every point
        accepted before ``ready`` fell is in the volume before beat 0.
-   * - Page start while a page operation runs, or while the core is in reset
-     - Refused; STATUS.REFUSED is set and the running operation continues.
+   * - Page start while a page operation is pending or runs, or while the core
+       is in reset
+     - Refused. STATUS.REFUSED is set and the pending or running operation
+       continues.
    * - Apply and page start pending together
      - The apply is served first.
    * - AXI4-Lite write and read of one register at one edge

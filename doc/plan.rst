@@ -24,7 +24,7 @@ Sizes
    * - Item
      - Value
    * - Banks (top-level parameter ``BANKS``)
-     - 10 to 14, set to 12 (see `Bank count`_)
+     - 10 to 14, set to 10 (see `Bank count`_)
    * - Volume
      - 2 x ``BANKS`` voxels in x, 32 in y, 16 in z
    * - Memory per bank
@@ -182,8 +182,10 @@ Data flow and latencies
 -----------------------
 
 The core is one pipeline per camera up to the router, then one queue and one
-lane per bank. Every latency below is fixed in the first RTL release and kept by
-every later one.
+lane per bank. Every latency below is fixed in the first RTL release (commit
+b57ba03) and kept by every later one. The restructuring of the two loops (commit
+07e5849) moved logic between existing stages and added only registers that
+compute a flag one edge early, so no latency changed.
 
 .. list-table::
    :header-rows: 1
@@ -202,10 +204,11 @@ every later one.
      - multiply, bank sum
    * - V3
      - voxelizer stage 3
-     - four distances, banks, addresses and in-volume flags
+     - four distances, one-hot bank masks and addresses
    * - Head
      - router
-     - waits for its banks; one head a camera
+     - one head a camera, holds the point, its bank masks and its order flag
+       until it advances
    * - Transport
      - one register a bank
      - carries a granted update from the router to its queue
@@ -220,7 +223,7 @@ From the skid to the head, each stage holds its point until the next stage takes
 it, and takes a new point at an edge where it is empty or its point leaves. A
 point accepted at the port at edge e can be in V1 at e+1, V2 at e+2, V3 at e+3
 and the head at e+4. A dropped point leaves V3 at the next edge without entering
-the head. It is counted then.
+the head, and is counted as dropped.
 
 A head that advances at edge g writes its updates into the transport registers
 at g, and they enter their queues at g+1. A lane can issue an entry from edge
@@ -230,29 +233,61 @@ Accept loop
 -----------
 
 Each camera has one head. A head holds one point with up to four updates, so up
-to four target banks. In every cycle the router decides, from registers only,
-which heads advance.
+to four target banks. V3 hands them over as one-hot masks over the banks, one for
+each update, and the head keeps these masks and their OR, the point's bank mask.
+In every cycle the router decides, from its own registers only, which heads
+advance.
 
 1. Order: a head is blocked while the other camera holds an older point anywhere
    in the block (its skid entries, V1, V2, V3 or its head), dropped points
-   included.
-2. Contention: a bank that both heads target while neither is blocked is
-   contested. Both heads then carry equal sequences. One flag, ``tie_owner``,
-   for all banks, names the camera that wins every contested bank. It is 0 after
-   reset and toggles at an edge where there is a contested bank and its winner
-   advances.
+   included. Each head keeps the result in a register, ``order_blocked``, that is
+   written one edge ahead (see below).
+2. Contention: a bank that is in both heads' masks while both heads are valid and
+   neither is blocked is contested. Both heads then carry equal sequences. One
+   flag, ``tie_owner``, for all banks, names the camera that wins every contested
+   bank. It is 0 after reset and toggles at an edge where there is a contested
+   bank and its winner advances.
 3. Space: the router keeps a credit count for each bank, the number of entries
    granted to it and not yet seen popped. It adds one at each grant and takes one
    a cycle after the lane pops, when the lane's registered pop reaches the
    router. A bank has space while its count is below ``QUEUE_DEPTH``.
-4. A head advances when it is valid, not blocked, and every bank that it targets
-   has space and is either uncontested or won. All four updates then enter the
-   transport registers at the same edge. Both heads can advance at one edge when
-   their banks are disjoint.
+4. A head advances when it is valid, its ``order_blocked`` is clear, and every
+   bank in its mask has space and is either uncontested or won. All four updates
+   then enter the transport registers at the same edge. Both heads can advance
+   at one edge when their banks are disjoint.
 
 Points of equal sequence from the two cameras may therefore enter one bank in
 either order. Each bank keeps the two cameras in sequence order otherwise.
 Neither camera starves: after a contested grant the other camera wins the next.
+
+At each edge the router writes ``order_blocked`` for the block as it will be
+after that edge. It compares the sequence that the head will hold (the incoming
+point's when the head loads, otherwise its own) with every point of the other
+camera that stays in the block: a point accepted at its port in that cycle, its
+two skid entries, V1, V2, its kept point in V3, and its head unless that head
+advances at the edge. A dropped point in V3 leaves at the edge and is left out,
+but it was compared while it was in V2. The flag therefore holds, in every cycle,
+the result of rule 1 for the contents of the block in that cycle.
+
+Each transport register takes its source from the heads' registers alone. It
+takes camera 1 when camera 1 targets the bank and camera 0 does not or is
+blocked, or when camera 1 owns a contest for the bank, and camera 0 otherwise.
+Only its load enable comes from the grant. At most one head is granted a bank,
+so the source is right whenever the register loads.
+
+The accept loop starts at the heads' valid bits, masks and order flags, the
+credit counters and ``tie_owner``. It runs through one term for each bank and the
+AND over the banks to each head's advance, and ends at the grants, the credit
+counters, the transport register enables, ``tie_owner``, the heads, the order
+flags and, through the voxelizer's stage enables and the skid, the port
+``ready`` registers. The loop must reach every bank in one cycle. The first RTL
+release decoded binary bank numbers in the head and compared sequences inside
+the loop. The current RTL decodes the banks in V3 and registers the order check,
+so the loop reads only router registers and holds no decoder or sequence
+compare. For the same reason the voxelizer's stage enables take the router's
+``ready`` at their last gate, and the skid's refill select does not depend on it.
+The restructured RTL matches the first release cycle for cycle at every port
+(run record *Cycle match*).
 
 Update lane
 -----------
@@ -270,14 +305,26 @@ register at t+3.
 
 An update issued two cycles after a same-word predecessor reads the SRAM before
 that predecessor's write, so stage A takes the whole word from the forwarding
-register instead. The forwarding register holds the word written at the previous
-edge, with its address. An update issued four or more cycles after a same-word
+register instead. The forwarding register holds the two voxels of the word
+written at the previous edge, the updated one and the other one, so that stage A
+picks the half itself. An update issued four or more cycles after a same-word
 predecessor reads the SRAM after that write. Stage A and stage B therefore form
 the two-cycle lane loop.
 
-The forwarding register is valid for exactly one cycle after a lane write. The
-brick engine writes the SRAM without passing through it, so a register that stayed
-valid could hand a stale word to the first update after a page in.
+The lane decides at edge t+1 whether stage A forwards. It compares the word
+address and ``half`` of the issued update with those of the update in stage B,
+whose word is written at that edge, and registers a hit flag and a same-half
+flag. Stage A reads the two flags to choose between the read register and the
+two forwarding voxels. The selects of stage A's voxel multiplexers are therefore
+flops, and the lane loop from the forwarding register through stages A and B
+holds no address compare. In the first RTL release the forwarding register also
+held the address and ``half``, and stage A made the compare itself.
+
+A hit is registered only when the predecessor is in stage B at edge t+1, so a
+forwarded word is used only in the cycle after its write. The brick engine writes
+the SRAM without passing through the forwarding register, and a page operation
+starts only with the lanes idle, so the first update after a page in takes its
+word from the SRAM.
 
 The SRAM's read data comes 6.4 ns after the clock at the slow corner, so it is
 registered straight from the macro pins, and stage A starts from that register.
@@ -335,14 +382,17 @@ The core keeps its own copy of ``VOXEL_SHIFT``, the three origins and
    the skids, voxelizers and heads are empty. Queues and lanes may still be busy,
    because they no longer read the configuration.
 4. In a cycle in which the request is still set, the core copies the registers
-   and raises its acknowledge. The register file then clears ``CTRL.APPLY``, the
-   core drops its acknowledge, and the ports are released.
+   and raises its acknowledge. It copies them once more at the next edge if the
+   request is still set, so that its copy holds the values that the register
+   file holds when it first sees the acknowledge. The register file then clears
+   ``CTRL.APPLY``, the core drops its acknowledge, and the ports are released.
 
 An apply under full traffic therefore completes in bounded time: the heads drain
 into queues that lanes empty at one entry every two cycles, so 64 core cycles
-from the write of ``CTRL.APPLY`` cover every case at 10 to 14 banks. When the core reset ends, the core copies the
-registers before ``pt0_ready`` or ``pt1_ready`` first rises. A register reset alone
-clears a pending apply and leaves the core's copy and its traffic alone.
+from the write of ``CTRL.APPLY`` cover every case at 10 to 14 banks. When the
+core reset ends, the core copies the registers before ``pt0_ready`` or
+``pt1_ready`` first rises. A register reset alone clears a pending apply and
+leaves the core's copy and its traffic alone.
 
 Page operations
 ---------------
@@ -353,19 +403,19 @@ The brick engine runs one page operation at a time, requested by writing
 
 1. The core holds both point ports off, like an apply.
 2. It starts once both ``ready`` outputs have been low for a whole cycle and the
-   skids, voxelizers, heads, queues and lanes are all empty.
+   skids, voxelizers, heads, transport registers, queues and lanes are all empty.
 3. It visits word address 0 in banks 0 to ``BANKS`` - 1, then address 1, and so
    on: beat i is address i div ``BANKS`` in bank i mod ``BANKS``, from 0 to
    512 x ``BANKS`` - 1. At most one word moves each cycle, so a bank is touched at
    most once every ``BANKS`` cycles.
 4. The ports stay held until the last beat, then the core acknowledges.
 
-Beat 0 of a page out or swap carries ``brk_out_first``. A page in or swap discards
-incoming beats until one carries ``brk_in_first``, which is beat 0. This realigns
-the two sides after a core reset has cut a page short. A start written while an
-operation runs, or while the core is in reset, is refused and flagged in
-``STATUS.REFUSED``. An apply and a page request that are both pending are served
-apply first.
+Beat 0 of a page out or swap carries ``brk_out_first``. A page in or swap
+discards incoming beats until one carries ``brk_in_first``, which is beat 0.
+This realigns the two sides after a core reset has cut a page short. A start
+written while an operation is pending or runs, or while the core is in reset, is
+refused and flagged in ``STATUS.REFUSED``. An apply and a page request that are
+both pending are served apply first.
 
 The SRAMs are not initialized. Page a volume in (zeros for an empty one) before
 fusing.
@@ -373,8 +423,10 @@ fusing.
 Counters
 --------
 
-The three counters count in the core domain, because the lanes together write up
-to six words a core cycle. The register file reads them as synchronous data.
+The three counters count in the core domain, because up to ``BANKS`` lanes write
+at one core edge. The register file reads them as synchronous data. Each counter
+registers its increment first. A handshake or a dropped point at edge e is
+counted from edge e+1, and a lane write to the SRAM at edge e from edge e+2.
 ``POINTS_ACCEPTED`` counts handshakes on both point ports, ``POINTS_DROPPED`` counts
 points dropped at V3 (confidence 0 or own voxel outside), and ``UPDATES_WRITTEN``
 counts lane writes to the SRAMs. Page operations are not counted. Each wraps at
@@ -407,7 +459,9 @@ passes through a two-stage synchronizer (``reset_sync``) in both directions, so
 both its assertion and its release take effect at a clock edge of its own
 domain, two edges after the pin changes. Hold a reset pin low for at least four
 cycles of its clock, with the clocks running. No port accepts a transfer while the
-logic behind it is in reset.
+logic behind it is in reset. At power-up the outputs are undefined until a reset has
+taken effect, so the hub and the bridge must ignore them until each reset pin has
+been low for three edges of its clock.
 
 A core reset alone clears the skids, voxelizers, router, queues, lanes, brick
 engine, counters and control, drops ``pt0_ready``, ``pt1_ready``, ``brk_in_ready``
@@ -491,7 +545,9 @@ It leaves out cycle timing, the phase, update contents and addresses, apply, pag
 hold-off and resets. It has 4 banks, queues of depth 1, two pipeline slots before
 each head, two points per camera with targets of two consecutive banks, and
 sequences modulo 4. Variants that check only the heads for older points, or that
-give camera 0 every tie, fail as expected.
+give camera 0 every tie, fail as expected. The model makes the order check on the
+current state, as the first RTL release did. The registered flag of the current
+RTL holds the same result in every cycle (see `Accept loop`_).
 
 Lane model
 ~~~~~~~~~~
@@ -503,14 +559,20 @@ stage A uses, that no edge has both a read and a write, and that the lane always
 drains. It leaves out page operations, resets and the camera mask, and uses 2
 words, distances of -1 to 1, input weights of 1 and 2 and a weight limit of 2.
 Variants that issue at any gap of two or more cycles, that do not forward, or
-that forward only the updated voxel, fail as expected.
+that forward only the updated voxel, fail as expected. The model keeps the address
+with the forwarding register and compares it in stage A, as the first RTL release
+did. The current RTL registers the same compare one edge earlier (see `Update
+lane`_), so stage A uses the same word in every cycle.
 
 Units
 -----
 
-Every unit of the core takes ``clk_core``, the synchronized core reset and
-``scan_en`` (the test enable of its clock gates). Flops clear asynchronously on the
-synchronized reset, whose assertion and release are both synchronous.
+Every unit but the wrappers and ``booth_mul_add`` takes a clock, the
+synchronized reset of that clock and ``scan_en`` (the test enable of its clock
+gates). ``axil_regs`` runs on ``clk_reg`` and the others on ``clk_core``. Valid
+bits, counters and state clear asynchronously on the synchronized reset, whose
+assertion and release are both synchronous. Many data registers behind clock
+gates have no reset.
 
 .. list-table::
    :header-rows: 1
@@ -520,32 +582,35 @@ synchronized reset, whose assertion and release are both synchronous.
      - Contents
    * - ``point_skid``
      - 2
-     - two-entry skid buffer with a registered ``ready``; exports both entries'
-       valid and sequence for the order check
+     - two-entry skid buffer with a registered ``ready``, held off by
+       ``hold``. It exports both entries' valid and sequence for the order check.
    * - ``voxelizer``
      - 2
-     - V1 to V3, one ``booth_mul_add``; exports each stage's valid and sequence;
-       gives the router one point with four updates, each with its own valid,
-       bank, address, ``half`` and distance, and a one-hot bank mask
+     - V1 to V3 and one ``booth_mul_add``. It exports each stage's valid and
+       sequence, and gives the router one point with its sequence, weight and
+       ``half``, and for each of its four updates a one-hot bank mask, a word
+       address and a distance.
    * - ``bank_router``
      - 1
-     - heads, order check, ``tie_owner``, credit counters, grants and the
-       transport registers
+     - heads with their bank masks and ``order_blocked`` flags, ``tie_owner``,
+       credit counters, grants and the transport registers
    * - ``bank_queue``
      - ``BANKS``
-     - FIFO, written from the transport register, popped by its lane
+     - FIFO with a registered valid flag, written from the transport register,
+       popped by its lane
    * - ``update_lane``
      - ``BANKS``
-     - issue, stages R, A and B, forwarding register, factor table, one
-       ``booth_mul_add`` and one ``voxel_sram``; lends its SRAM port and its read
-       register to the brick engine during a page operation
+     - issue, stages R, A and B, forwarding register with its registered
+       compare, factor table, one ``booth_mul_add`` and one ``voxel_sram``. It
+       lends its SRAM port and its read register to the brick engine during a
+       page operation.
    * - ``booth_mul_add``
      - ``BANKS`` + 2
-     - radix-4 Booth array, 4-2 compressor tree with addend and bias rows,
-       fraction adder and carry-select integer adder
+     - combinational radix-4 Booth array, 4-2 compressor tree with addend and bias
+       rows, fraction adder and carry-select integer adder
    * - ``brick_engine``
      - 1
-     - page out, in and swap; a small output FIFO for back-pressure
+     - page out, in and swap, with a six-entry output FIFO for back-pressure
    * - ``core_control``
      - 1
      - point-port hold, drain detection, configuration copy, apply and page
@@ -564,6 +629,122 @@ synchronized reset, whose assertion and release are both synchronous.
    * - ``reset_sync``
      - 2
      - two-stage synchronizer of one reset, bypassed by ``test_mode``
+
+The units exchange the signals below, named at the port of the sending unit.
+Widths are given where they are wider than one bit, for one camera or one bank.
+``lane_read`` and ``lane_write`` carry one bit for each bank, and the other
+outputs of the brick engine are shared by all lanes. The four update slots of a
+point hold updates -1, 0, +1 and +2 from the low bits up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Meaning
+   * - ``core_control``
+     - ``point_skid``
+     - ``hold``
+     - holds ``ready`` low from the next edge
+   * - ``point_skid``
+     - ``voxelizer``
+     - ``out_valid``, ``out_data`` (58)
+     - point word without bits 63:58
+   * - ``voxelizer``
+     - ``point_skid``
+     - ``in_ready``
+     - V1 can take the point
+   * - ``point_skid``
+     - ``bank_router``
+     - ``entry_valid`` (2), ``entry_sequence`` (16)
+     - both entries, for the order check
+   * - point port
+     - ``bank_router``
+     - ``port_push``, ``port_sequence`` (8)
+     - a point accepted at the port in this cycle, for the order check
+   * - ``core_control``
+     - ``voxelizer``
+     - ``voxel_shift`` (4), ``origin_x``, ``origin_y``, ``origin_z``,
+       ``trunc_recip`` (16 each)
+     - the core's copy of the configuration
+   * - ``voxelizer``
+     - ``bank_router``
+     - ``out_valid``, ``out_sequence`` (8), ``update_weight`` (2),
+       ``update_half``
+     - the kept point in V3
+   * - ``voxelizer``
+     - ``bank_router``
+     - ``update_bank_mask`` (4 x ``BANKS``), ``update_address`` (36),
+       ``update_distance`` (64)
+     - the four updates. A dropped update's mask is 0.
+   * - ``voxelizer``
+     - ``bank_router``
+     - ``stage_valid`` (3), ``stage_sequence`` (24)
+     - V1 to V3, for the order check
+   * - ``bank_router``
+     - ``voxelizer``
+     - ``point_ready``
+     - the head can take a point at this edge
+   * - ``voxelizer``
+     - ``core_control``
+     - ``dropped``
+     - a dropped point leaves V3 at this edge
+   * - ``bank_router``
+     - ``bank_queue``
+     - ``queue_write_valid``, ``queue_write_data`` (29)
+     - the transport register
+   * - ``bank_queue``
+     - ``update_lane``
+     - ``read_valid``, ``read_data`` (29)
+     - the oldest entry
+   * - ``update_lane``
+     - ``bank_queue``
+     - ``queue_pop``
+     - the lane issues the oldest entry at this edge
+   * - ``update_lane``
+     - ``bank_router``
+     - ``popped``
+     - the registered pop, which returns a credit
+   * - ``core_control``
+     - ``update_lane``
+     - ``phase``
+     - issue parity
+   * - ``core_control``
+     - ``brick_engine``
+     - ``page_start``, ``page_operation`` (2)
+     - starts a page operation
+   * - ``brick_engine``
+     - ``core_control``
+     - ``done``
+     - the page operation has ended
+   * - ``brick_engine``
+     - ``update_lane``
+     - ``active``, ``lane_read``, ``lane_write``, ``lane_address`` (9),
+       ``lane_write_data`` (48)
+     - the SRAM port during a page operation
+   * - ``update_lane``
+     - ``brick_engine``
+     - ``read_data`` (48)
+     - the lane's read register
+   * - ``update_lane``
+     - ``core_control``
+     - ``wrote``, ``idle``
+     - a lane write for the counter, and the drain check
+   * - ``point_skid``, ``voxelizer``, ``bank_router``, ``bank_queue``
+     - ``core_control``
+     - entry valid flags, ``empty``, ``transport_empty``, ``read_valid``
+     - the drain check
+   * - ``axil_regs``
+     - ``core_control``
+     - configuration registers, ``apply_req``, ``page_req``, ``page_op`` (2)
+     - register values and requests
+   * - ``core_control``
+     - ``axil_regs``
+     - ``apply_ack``, ``page_ack``, ``core_ready``, ``core_empty``,
+       ``page_busy``, ``points_accepted``, ``points_dropped``,
+       ``updates_written`` (32 each)
+     - acknowledges, status and counters
 
 Signals between the register file and the core are levels. The core samples
 ``apply_req`` and ``page_req`` and answers with ``apply_ack`` and ``page_ack``, which

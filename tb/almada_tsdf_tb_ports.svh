@@ -332,7 +332,9 @@ class port_tasks;
     end
 
     // Take a brick output beat
-    if (brk_out_valid === 1'b1 && brk_out_ready) begin
+    // Before the first reset has reached the flops, the outputs hold whatever state the block
+    // started in, so beats count only once the checks are on.
+    if (checks_on && brk_out_valid === 1'b1 && brk_out_ready) begin
       if (!page_expected || page_operation == 2) begin
         port_fail("a brick output beat moved outside a page out or swap");
       end

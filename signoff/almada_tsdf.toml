@@ -32,6 +32,40 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and are stitched after placement, so scan_in and scan_out carry the chains only in the layout"
 
+# Scan pins in functional mode
+# The chain ends stay on their pins, so the chip times them at the budget that the constraints give.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Fields that the block never reads
+[[allow]]
+what = "unread_input"
+names = ["pt0_data[58]", "pt0_data[59]", "pt0_data[60]", "pt0_data[61]", "pt0_data[62]", "pt0_data[63]",
+         "pt1_data[58]", "pt1_data[59]", "pt1_data[60]", "pt1_data[61]", "pt1_data[62]", "pt1_data[63]"]
+reason = "a point is 58 bits wide, and bits 63 to 58 of the point word are ignored (Almada-TSDF specification, Points)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words at aligned addresses, so the byte offset within a word is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]",
+         "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]",
+         "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]",
+         "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "no writable register field lies above bit 15, so the upper half of a write and its strobes are ignored"
+
+# Responses that never report an error
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every access is answered OKAY, since an unmapped address reads 0 and ignores writes (Almada-TSDF interface, Registers)"
+
 # Reset synchronizers in functional mode
 [[crossing]]
 scheme = "reset"

@@ -60,10 +60,9 @@ $(FLOW_DIR)/%.odb:
 	@exit 1
 
 # Equivalence of the flow's last netlist with the RTL
-# The placement stage writes no Verilog yet, so the synthesized netlist is proved. A netlist of a
-# layout stage can be given as EQUIV_NETLIST=$(NETLIST_DIR)/6_place.v, which is written from its
-# database.
-EQUIV_NETLIST ?= $(SYNTH_DIR)/almada_tsdf.v
+# The placed netlist is written from its database. EQUIV_NETLIST can name the synthesized netlist
+# or another stage's instead.
+EQUIV_NETLIST ?= $(NETLIST_DIR)/6_place.v
 EQUIV_THREADS ?= 4
 
 equiv: synth $(EQUIV_NETLIST)
@@ -86,7 +85,7 @@ equiv-bad: synth $(EQUIV_NETLIST)
 # Shift through every chain of the stitched netlist
 # The kit's cell models run without their specify blocks. The chain lengths come from a trace of
 # the same netlist. $(1) is the netlist, $(2) the chain lengths, $(3) the output folder.
-SCAN_NETLIST ?= $(NETLIST_DIR)/7_scan.v
+SCAN_NETLIST ?= $(NETLIST_DIR)/9_route.v
 
 define scan_shift_run
 	@test -n "$(PDK_ROOT)" || { echo "scan_shift: PDK_ROOT is not set"; exit 1; }

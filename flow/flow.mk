@@ -108,8 +108,10 @@ check-views-bad: views
 	fi
 
 # Clock tree report of the routed layout
+# CLOCK_SPEF_DIR can name sign-off's parasitics folder, whose extraction is the one that counts.
+CLOCK_SPEF_DIR ?=
 clock-report: route
-	$(FLOW_ENV) CLOCK_STAGE=9_route $(PNR) scripts/clock_report.tcl > $(FLOW_DIR)/clock_report.log 2>&1; \
+	$(FLOW_ENV) CLOCK_STAGE=9_route CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) $(PNR) scripts/clock_report.tcl > $(FLOW_DIR)/clock_report.log 2>&1; \
 		status=$$?; grep '^clock_report' $(FLOW_DIR)/clock_report.log; exit $$status
 
 # Picture of the routed layout

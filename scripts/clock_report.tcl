@@ -39,7 +39,7 @@ foreach net [[ord::get_db_block] getNets] {
         break
     }
 }
-if {[info exists ::env(CLOCK_SPEF_DIR)]} {
+if {[info exists ::env(CLOCK_SPEF_DIR)] && $::env(CLOCK_SPEF_DIR) ne ""} {
     foreach corner $corners {
         set spef_file [lindex [glob $::env(CLOCK_SPEF_DIR)/[string range $corner 0 2]*.spef] 0]
         puts "clock_report: reading $spef_file for $corner"

@@ -99,6 +99,26 @@ slow corners. Figures from the router's own estimate are marked "flow", those fr
      -
      -
      - :doc:`channel_overflow`
+   * - 9
+     - 10
+     - GDS, restructured RTL with spare cells
+     - +0.683 (flow)
+     - 0
+     - +0.074 (flow)
+     - 0
+     - 0 (router)
+     - 875,620
+     - :doc:`signoff_first`
+   * - 10
+     - 10
+     - whole sign-off of run 9
+     - +0.666 (sign-off)
+     - 0
+     - +0.023
+     - 0
+     - 0
+     - 875,620
+     - :doc:`signoff_first`
 
 The cycle match of the restructured RTL against the first release is recorded
 in :doc:`cycle_match`.

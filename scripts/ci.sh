@@ -4,9 +4,11 @@
 set -u
 cd "$(dirname "$0")/.."
 
+export THREADS=${THREADS:-8}
 passed=0
 failed=0
 failures=()
+ci_start=$SECONDS
 
 # Run one check and count it
 check() {
@@ -18,6 +20,7 @@ check() {
     if "$@" > "$log" 2>&1; then
         passed=$((passed + 1))
         echo "ci: $name: passed in $((SECONDS - start)) s"
+        grep '^verdict: ' "$log" | sed 's/^/    /'
     else
         failed=$((failed + 1))
         failures+=("$name")
@@ -30,14 +33,14 @@ check() {
 signoff_partial() {
     local out=$1
     shift
-    signoff run signoff/almada_tsdf.toml "$@" --out "$out" || return 1
+    signoff run signoff/almada_tsdf.toml -j "$THREADS" "$@" --out "$out" || return 1
     python3 scripts/verdict.py "$out/report.json" PARTIAL
 }
 
 mkdir -p build/ci
 
 check model make model-test
-check lock-design-bench signoff_partial build/signoff_ci --only lock,design,bench,mutants
+check function signoff_partial build/signoff_ci --only lock,design,bench,coverage,mutants
 check flow make place
 check placed make check-placed
 check placed-bad make check-placed-bad
@@ -50,5 +53,6 @@ check four-state make fourstate
 if [ ${#failures[@]} -gt 0 ]; then
     echo "ci: failed: ${failures[*]}"
 fi
+echo "ci: $((SECONDS - ci_start)) s in all"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

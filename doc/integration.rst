@@ -8,7 +8,7 @@ revisions, A and B, that differ only in the lanes' rounding and the ID register.
 Views
 -----
 
-.. list-table:: Files that ``make views`` writes to ``build/views``
+.. list-table:: Files that ``make views`` writes to ``build/views``, with their sizes in run 9
    :header-rows: 1
 
    * - View
@@ -16,8 +16,8 @@ Views
      - Size
    * - GDS, a copy of the routed layout's
      - ``almada_tsdf.gds``
-     - 76 MB
-   * - LEF abstract, 2691.36 by 1682.10 um
+     - 68 MB
+   * - LEF abstract, 2649.12 by 1655.64 um
      - ``almada_tsdf.lef``
      - 0.8 MB
    * - Liberty timing model, slow corner (1.08 V, 125 C)
@@ -31,12 +31,12 @@ Views
      - 1.1 MB
    * - Netlist without fill cells
      - ``almada_tsdf.v``
-     - 7.7 MB
+     - 6.8 MB
    * - SPEF at the slow, typical and fast corners, all three from the kit's one
        extraction model
      - ``almada_tsdf_slow.spef``, ``almada_tsdf_typ.spef``,
        ``almada_tsdf_fast.spef``
-     - 89 MB each
+     - 77 MB each
    * - SDC of the functional mode after the clock tree
      - ``almada_tsdf.sdc``
      - 0.2 MB
@@ -64,7 +64,9 @@ Resets
 Both resets are synchronized inside the block in assertion and release. Hold
 each pin low for at least four cycles of its clock with the clock running. The
 core reset takes effect at the second ``clk_core`` edge after the pin falls, and
-the register reset at the second ``clk_reg`` edge.
+the register reset at the second ``clk_reg`` edge. Until the first reset has taken
+effect after power-up, the block's outputs are undefined, so ignore them until
+each reset pin has been low for three edges of its clock.
 
 Brick port
 ----------

@@ -8,7 +8,7 @@ RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_THREADS=$(THREADS)
 FLOW_COMMON = flow/settings.tcl flow/flow.mk tools/tools.mk
 
-.PHONY: synth floorplan place route gds views check-views-bad picture final-picture clock-report check-floorplan check-floorplan-bad early FORCE
+.PHONY: synth floorplan place route gds views check-views-bad picture final-picture doc-picture clock-report check-floorplan check-floorplan-bad early FORCE
 
 # Redo a stage only when the content of its inputs changes
 # The stamp holds the command and the inputs' sha256 sums. It is rewritten only after the stage
@@ -117,6 +117,10 @@ clock-report: route
 # Picture of the routed layout
 final-picture: route
 	$(FLOW_ENV) PICTURE_DEF=$(FLOW_DIR)/9_route.def PICTURE_PNG=$(FLOW_DIR)/final.png $(IMAGE) flow/picture.tcl > $(FLOW_DIR)/final_picture.log 2>&1
+
+# Small picture of the routed layout for the README
+doc-picture: route
+	$(FLOW_ENV) PICTURE_DEF=$(FLOW_DIR)/9_route.def PICTURE_PNG=doc/layout.png PICTURE_WIDTH=640 $(IMAGE) flow/picture.tcl > $(FLOW_DIR)/doc_picture.log 2>&1
 
 # Picture of the placed layout
 picture: place

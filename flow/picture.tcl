@@ -8,5 +8,8 @@ read_lef $cell_lef
 read_lef $sram_lef
 read_def $::env(PICTURE_DEF)
 
-# Draw it
-save_image -width 1600 $::env(PICTURE_PNG)
+# Draw it without the grid
+# The supply straps cover the whole block at a small size, so only cells and signal wires are drawn.
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $::env(PICTURE_PNG)

@@ -125,3 +125,24 @@ scan-shift-bad: $(SCAN_NETLIST)
 
 scan_shift_bad_run:
 	$(call scan_shift_run,$(CHECKS_DIR)/scan_shift_bad/cut.v,$(CHECKS_DIR)/scan_shift_bad/chains.txt,$(CHECKS_DIR)/scan_shift_bad)
+
+# Run one unit testbench
+# $(1) is the file list, $(2) the testbench's module, $(3) the log. The run passes on the bench's
+# PASS line and a clean exit.
+define unit_run
+	@echo "unit: $(2) from $(1), log in $(3)"
+	@$(SIM) -f $(1) --top $(2) --seed 1 > $(3) 2>&1; \
+	status=$$?; \
+	grep -E '^(worked cases|PASS|FAIL)' $(3); \
+	grep -q '^PASS $(patsubst %_tb,%,$(2))' $(3) && [ $$status -eq 0 ]
+endef
+
+# Unit testbenches of the queue, the multiply-add and the lane
+UNIT_DIR = $(CHECKS_DIR)/unit
+
+.PHONY: unit
+unit:
+	@mkdir -p $(UNIT_DIR)
+	$(call unit_run,tests/unit/bank_queue.f,bank_queue_tb,$(UNIT_DIR)/bank_queue.log)
+	$(call unit_run,tests/unit/booth_mul_add.f,booth_mul_add_tb,$(UNIT_DIR)/booth_mul_add.log)
+	$(call unit_run,tests/unit/update_lane.f,update_lane_tb,$(UNIT_DIR)/update_lane.log)

@@ -12,6 +12,14 @@ module almada_tsdf_tb;
   localparam int HISTORY = 65536;
   localparam int WATCHDOG_CYCLES = 150000;
 
+  // Revision under test
+  // REVISION_B expects the ID revision field 0x0B and rounds the folded distance to nearest.
+`ifdef REVISION_B
+  localparam logic [7:0] REVISION = 8'h0B;
+`else
+  localparam logic [7:0] REVISION = 8'h0A;
+`endif
+
   // Register offsets
   localparam logic [7:0] CTRL = 8'h00;
   localparam logic [7:0] STATUS = 8'h04;

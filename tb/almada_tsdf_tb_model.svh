@@ -46,6 +46,7 @@ typedef struct {
   int voxel;
   int unsigned mask;
   int unsigned value;
+  int unsigned alternative;
   string what;
 } expect_t;
 
@@ -260,7 +261,7 @@ class volume_model;
     return result;
   endfunction
 
-  // Fold one update into a voxel (Update arithmetic, revision A)
+  // Fold one update into a voxel (Update arithmetic)
   function int unsigned fold(int unsigned state, int distance, int weight, int camera);
     int old_distance;
     int old_weight;
@@ -282,6 +283,17 @@ class volume_model;
     difference = longint'(distance) - longint'(old_distance);
     scaled = longint'(old_distance) * 32768 + difference * factor;
     new_distance = scaled >>> 15;
+
+    // Round to nearest with ties away from zero, then saturate
+    if (REVISION == 8'h0B) begin
+      new_distance = scaled < 0 ? -((16384 - scaled) >>> 15) : (scaled + 16384) >>> 15;
+      if (new_distance > 32767) begin
+        new_distance = 32767;
+      end
+      if (new_distance < -32768) begin
+        new_distance = -32768;
+      end
+    end
     new_weight = sum > 63 ? 63 : sum;
     mask = mask | (1 << camera);
     distance_bits = new_distance[15:0];
@@ -624,10 +636,16 @@ class volume_model;
 
   // Record a value that a voxel must hold at the end
   function void expect_voxel(int voxel, int unsigned mask, int unsigned value, string what);
+    expect_either(voxel, mask, value, value, what);
+  endfunction
+
+  // Record two values of which a voxel must hold one at the end
+  function void expect_either(int voxel, int unsigned mask, int unsigned value, int unsigned alternative, string what);
     expect_t entry;
     entry.voxel = voxel;
     entry.mask = mask;
     entry.value = value;
+    entry.alternative = alternative;
     entry.what = what;
     expectations.push_back(entry);
   endfunction
@@ -640,10 +658,14 @@ class volume_model;
         continue;
       end
       seen = candidate_states[expectations[i].voxel][0];
-      if ((seen & expectations[i].mask) != expectations[i].value) begin
-        fail($sformatf("%s: %s reads %s, expected field value 0x%06h under mask 0x%06h",
+      if ((seen & expectations[i].mask) != expectations[i].value &&
+          (seen & expectations[i].mask) != expectations[i].alternative) begin
+        fail($sformatf("%s: %s reads %s, expected %s under mask 0x%06h",
                        expectations[i].what, voxel_text(expectations[i].voxel), state_text(seen),
-                       expectations[i].value, expectations[i].mask));
+                       expectations[i].value == expectations[i].alternative ?
+                         $sformatf("field value 0x%06h", expectations[i].value) :
+                         $sformatf("field value 0x%06h or 0x%06h", expectations[i].value, expectations[i].alternative),
+                       expectations[i].mask));
       end
       else begin
         note($sformatf("%s: %s", expectations[i].what, state_text(seen)));

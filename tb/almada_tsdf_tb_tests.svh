@@ -219,8 +219,8 @@ class test_runs extends port_tasks;
     wait_register(STATUS, 32'h10, 32'h10, 200, "STATUS.CORE_READY after reset");
     axi_read(ID, data);
     banks = data[7:0];
-    if (data[15:8] !== 8'h0A) begin
-      fail($sformatf("ID revision field is 0x%02h, expected 0x0A for revision A", data[15:8]));
+    if (data[15:8] !== REVISION) begin
+      fail($sformatf("ID revision field is 0x%02h, expected 0x%02h", data[15:8], REVISION));
     end
     if (banks < 10 || banks > 14) begin
       fail($sformatf("ID gives %0d banks, outside 10 to 14", banks));
@@ -378,7 +378,8 @@ class test_runs extends port_tasks;
     end
 
     // Fill bank 7 from camera 1, then its next point, then camera 0's younger point
-    model.expect_voxel(target, 32'h3fffff, {8'd0, 6'd63, 16'hfffe}, {what, ": -2 in order, 0 out of order"});
+    model.expect_voxel(target, 32'h3fffff, {8'd0, 6'd63, 16'hfffe},
+                       {what, REVISION == 8'h0B ? ": -2 in order, 2 out of order" : ": -2 in order, 0 out of order"});
     start = taken[1];
     for (int i = 0; i < 24; i++) begin
       do begin
@@ -391,6 +392,118 @@ class test_runs extends port_tasks;
     offer_point(0, third, 0);
     note($sformatf("%s: sequences %0d, %0d, %0d meet at %s", what, older_sequence, middle_sequence, younger_sequence, model.voxel_text(target)));
     drain(what);
+  endtask
+
+  // Points of the directed order cases
+  logic [63:0] behind_older[10];
+  logic [63:0] behind_younger[10];
+  logic [63:0] alternate_words[2][3];
+
+  // Check that a directed point folds its own voxel with its second update
+  function voxelized_t directed_updates(logic [63:0] word, int camera, config_t settings, int voxel, string what);
+    voxelized_t result;
+    result = model.voxelize(word, camera, settings);
+    if (result.dropped || result.count != 4 || result.voxel[1] != voxel) begin
+      fail($sformatf("bench: %s point on camera %0d misses %s", what, camera, model.voxel_text(voxel)));
+    end
+    return result;
+  endfunction
+
+  // Place the directed order cases and record what their voxels must hold
+  // Each case meets in one voxel that starts at weight 62, so the weight saturates and the two orders leave
+  // different distances. Every other point keeps off these voxels.
+  function void plan_order_cases(config_t settings);
+    voxelized_t older;
+    voxelized_t younger;
+    voxelized_t update[2][3];
+    int older_camera;
+    int voxel;
+    int unsigned state;
+    int unsigned first;
+    int unsigned second;
+    int offsets[2][3];
+    int weights[2][3];
+
+    // Put the older point up to four edges behind the younger one on the other port
+    for (int n = 0; n < 10; n++) begin
+      older_camera = n % 2;
+      voxel = model.voxel_index(2 * n, 26, 12);
+      behind_older[n] = point_in_voxel(settings, older_camera, 2 * n, 26, 12, 0, 1, 2 + 2 * n);
+      behind_younger[n] = point_in_voxel(settings, 1 - older_camera, 2 * n, 26, 12, 3, 3, 3 + 2 * n);
+      older = directed_updates(behind_older[n], older_camera, settings, voxel, "older");
+      younger = directed_updates(behind_younger[n], 1 - older_camera, settings, voxel, "younger");
+      state = 24'h3e4e20;
+      set_page_voxel(voxel, state);
+      state = model.fold(state, older.distance[1], older.weight, older_camera);
+      state = model.fold(state, younger.distance[1], younger.weight, 1 - older_camera);
+      model.expect_voxel(voxel, 32'hffffff, state,
+                         $sformatf("older point on camera %0d taken %0d edges after the younger one", older_camera, n / 2));
+    end
+
+    // Alternate three points a camera with equal sequences
+    offsets = '{'{3, 2, 2}, '{2, 0, 0}};
+    weights = '{'{2, 2, 3}, '{3, 3, 2}};
+    voxel = model.voxel_index(0, 26, 4);
+    for (int camera = 0; camera < 2; camera++) begin
+      for (int i = 0; i < 3; i++) begin
+        alternate_words[camera][i] = point_in_voxel(settings, camera, 0, 26, 4, offsets[camera][i], weights[camera][i], 30);
+        update[camera][i] = directed_updates(alternate_words[camera][i], camera, settings, voxel, "alternating");
+      end
+    end
+    first = 24'h3eb1e0;
+    second = 24'h3eb1e0;
+    set_page_voxel(voxel, first);
+    for (int i = 0; i < 3; i++) begin
+      first = model.fold(first, update[0][i].distance[1], update[0][i].weight, 0);
+      first = model.fold(first, update[1][i].distance[1], update[1][i].weight, 1);
+      second = model.fold(second, update[1][i].distance[1], update[1][i].weight, 1);
+      second = model.fold(second, update[0][i].distance[1], update[0][i].weight, 0);
+    end
+    model.expect_either(voxel, 32'hffffff, first, second, "three points a camera on equal sequences, alternating");
+  endfunction
+
+  // Offer each older point up to four edges after the younger one, into an empty block
+  task run_behind_cases();
+    int older_camera;
+    int behind;
+    longint older_at;
+    longint younger_at;
+    for (int n = 0; n < 10; n++) begin
+      older_camera = n % 2;
+      behind = n / 2;
+      offer_point(1 - older_camera, behind_younger[n], 0);
+      offer_point(older_camera, behind_older[n], behind);
+      drain("older point behind");
+      older_at = accept_edge(older_camera, accept_count(older_camera) - 1);
+      younger_at = accept_edge(1 - older_camera, accept_count(1 - older_camera) - 1);
+      if (older_at - younger_at != behind) begin
+        fail($sformatf("bench: older point on camera %0d taken %0d edges after the younger one, planned %0d",
+                       older_camera, older_at - younger_at, behind));
+      end
+    end
+    note("older points taken 0 to 4 edges after the younger one on the other camera");
+  endtask
+
+  // Offer three points a camera with equal sequences at the same edges, into an empty block
+  // Both heads load at one edge and refill as they advance, so each contested grant goes to the other camera
+  // and the voxel sees the cameras alternate.
+  task run_alternate_case();
+    longint at0;
+    longint at1;
+    for (int i = 0; i < 3; i++) begin
+      offer_point(0, alternate_words[0][i], 0);
+      offer_point(1, alternate_words[1][i], 0);
+    end
+    drain("alternating cameras");
+    for (int i = 0; i < 3; i++) begin
+      at0 = accept_edge(0, accept_count(0) - 3 + i);
+      at1 = accept_edge(1, accept_count(1) - 3 + i);
+      if (at0 != at1 || at0 != accept_edge(0, accept_count(0) - 3) + i) begin
+        fail($sformatf("point %0d of the alternating case taken at edges %0d and %0d, not one a cycle on both ports (Point ports)",
+                       i, at0, at1));
+      end
+    end
+    note("three points a camera on equal sequences taken at the same edges");
   endtask
 
   // Order between the cameras and fairness
@@ -422,6 +535,7 @@ class test_runs extends port_tasks;
       pair = pair + banks;
     end
     set_page_voxel(model.voxel_index(2 * pair, 20, 9), 24'h3e0000);
+    plan_order_cases(settings);
     page(2, 100, 0, "page in");
 
     r1_case(settings, 8, 5, 3, 4, 5, "R1 case");
@@ -499,6 +613,11 @@ class test_runs extends port_tasks;
       offer_point(0, region_point(settings, 0, 0, 2 * banks - 1, 16, 31, 8, 15, (253 + i / 24) & 255), 0);
       offer_point(1, region_point(settings, 1, 0, 2 * banks - 1, 16, 31, 8, 15, (253 + i / 24) & 255), 0);
     end
+    drain("sequence wrap");
+
+    // Run the directed order cases on an empty block
+    run_behind_cases();
+    run_alternate_case();
   endtask
 
   // Offer a burst at a port spacing and keep the lane busy with one word
@@ -567,7 +686,7 @@ class test_runs extends port_tasks;
     cases_offset = '{1021, 1014, 1024, 1724};
     cases_weight = '{1, 1, 3, 2};
     cases_start = '{24'h01000a, 24'h010003, 24'h01ffff, 24'h80_1234};
-    cases_result = '{3, -4, -1, 700};
+    cases_result = REVISION == 8'h0B ? '{4, -4, 0, 700} : '{3, -4, -1, 700};
     for (int k = 0; k < 4; k++) begin
       set_page_voxel(model.voxel_index(k, 2, 4), cases_start[k]);
       word = point_in_voxel(base, 0, k, 2, 4, cases_offset[k], cases_weight[k], 1);
@@ -1150,7 +1269,7 @@ class test_runs extends port_tasks;
     expect_register(POINTS_ACCEPTED, 32'hffffffff, 32'h0, "POINTS_ACCEPTED after a write");
     expect_register(POINTS_DROPPED, 32'hffffffff, 32'h0, "POINTS_DROPPED after a write");
     expect_register(UPDATES_WRITTEN, 32'hffffffff, 32'h0, "UPDATES_WRITTEN after a write");
-    expect_register(ID, 32'hffff, {16'd0, 8'h0A, 8'(banks)}, "ID after a write");
+    expect_register(ID, 32'hffff, {16'd0, REVISION, 8'(banks)}, "ID after a write");
 
     // CTRL fields
     axi_write(CTRL, 32'h4);

@@ -1,8 +1,13 @@
 # Almada-TSDF build
 
+# Installed kit and flow platform
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
+include eco/eco.mk
 
 # First RTL release, kept by its commit
 FIRST_RELEASE = b57ba0301627e467e190ff78145efe782695f476
@@ -62,9 +67,9 @@ check-placed-bad: place
 		echo "check-placed-bad: the check failed as it must"; \
 	fi
 
-# Whole sign-off
-signoff: place
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/almada_tsdf
+# Whole sign-off of both revisions and the project's own checks
+signoff:
+	THREADS=$(THREADS) bash scripts/signoff.sh
 
 help:
 	@echo "make test         continuous integration checks"
@@ -73,4 +78,11 @@ help:
 	@echo "make cycle-match-bad  the cycle match on a deliberately late ready"
 	@echo "make loop-paths   worst accept and lane loop paths after placement"
 	@echo "make place        synthesis through detailed placement"
-	@echo "make signoff      whole sign-off run"
+	@echo "make eco-b        revision B rounding ECO on a copy of the routed layout, with its change count"
+	@echo "make eco-b-gds    GDS of the revision B layout"
+	@echo "make eco-b-equiv  revision B netlist against the patched RTL"
+	@echo "make eco-b-test   lane unit test on the patched RTL"
+	@echo "make eco-b-synth  synthesis of the patched RTL, the reference netlist of revision B"
+	@echo "make eco-b-count-bad  the change count on a budget of 10, which must fail"
+	@echo "make eco-b-signoff  whole sign-off of revision B"
+	@echo "make signoff      both revisions to GDS, their sign-off and the project's own checks"

@@ -119,6 +119,26 @@ slow corners. Figures from the router's own estimate are marked "flow", those fr
      - 0
      - 875,620
      - :doc:`signoff_first`
+   * - 11
+     - 10
+     - revision B ECO, repair to 0.05 ns, sign-off timing and layout
+     - -0.135 (sign-off)
+     - -1.42
+     - +0.014
+     -
+     - 0
+     -
+     - :doc:`eco_trial`
+   * - 12
+     - 10
+     - revision B ECO, repair to 0.25 ns, sign-off timing and layout
+     - +0.064 (sign-off)
+     - 0
+     - +0.022
+     -
+     - 0
+     - 876,219
+     - :doc:`eco_trial`
 
 The cycle match of the restructured RTL against the first release is recorded
 in :doc:`cycle_match`.

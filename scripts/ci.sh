@@ -40,6 +40,7 @@ signoff_partial() {
 mkdir -p build/ci
 
 check model make model-test
+check unit make unit
 check function signoff_partial build/signoff_ci --only lock,design,bench,coverage,mutants
 check flow make place
 check placed make check-placed

@@ -1,0 +1,63 @@
+# Revision B rounding ECO
+
+ECO_B_DIR ?= build/flow_eco_b
+ECO_B_RTL = $(ECO_B_DIR)/rtl_b
+ECO_B_BUDGET = 400
+
+.PHONY: eco-b-rtl eco-b-synth eco-b-test eco-b eco-b-count eco-b-count-bad eco-b-gds eco-b-equiv eco-b-signoff
+
+# Copy the frozen RTL and apply the revision B patch
+# The design description of the copy is written beside it for sign-off.
+eco-b-rtl:
+	@rm -rf $(ECO_B_RTL)
+	@mkdir -p $(ECO_B_RTL)
+	cp -r rtl $(ECO_B_RTL)/
+	patch -p1 -d $(ECO_B_RTL) < eco/revision_b.patch
+	@printf '%s\n' $(addprefix $(ECO_B_RTL)/,$(RTL_FILES)) > $(ECO_B_DIR)/rtl_b_files.f
+	python3 eco/design_b.py $(ECO_B_RTL) $(ECO_B_DIR)/design_b.json
+
+# Synthesize the patched RTL as the reference netlist of revision B
+eco-b-synth: eco-b-rtl
+	$(call content_stage,$(ECO_B_DIR)/synth/synth.stamp,$(SYNTH_SCRIPT) $(SDC_FILES) $(addprefix $(ECO_B_RTL)/,$(RTL_FILES)) tools/tools.mk,$(ECO_B_DIR)/synth/almada_tsdf.v,\
+		$(SYNTH) $(SYNTH_SCRIPT) $(ECO_B_DIR)/rtl_b_files.f $(SDC_FILES) $(ECO_B_DIR)/synth $(THREADS) > $(ECO_B_DIR)/synth/synth.log 2>&1)
+	@grep "^logic cells" $(ECO_B_DIR)/synth/synth.log
+
+# Run the lane unit test on the patched RTL with the revision B expectations
+eco-b-test: eco-b-rtl
+	@{ echo '+define+REVISION_B'; sed 's|^rtl/|$(ECO_B_RTL)/rtl/|' tests/unit/update_lane.f; } > $(ECO_B_DIR)/update_lane_b.f
+	$(call unit_run,$(ECO_B_DIR)/update_lane_b.f,update_lane_tb,$(ECO_B_DIR)/update_lane_b.log)
+
+# Apply the ECO to a copy of the routed layout
+eco-b: route
+	@mkdir -p $(ECO_B_DIR)
+	$(call content_stage,$(ECO_B_DIR)/eco_b.stamp,flow/eco_revision_b.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_DIR)/9_route.odb,$(ECO_B_DIR)/eco_b.odb,\
+		$(FLOW_ENV) ECO_DIR=$(ECO_B_DIR) $(PNR) flow/eco_revision_b.tcl > $(ECO_B_DIR)/eco_b.log 2>&1)
+	@grep -E '^eco_b: ([0-9]+ (spares|antenna)|round|stage B)|^worst slack|^tns' $(ECO_B_DIR)/eco_b.log
+	python3 eco/count_changes.py $(FLOW_DIR)/9_route.def $(ECO_B_DIR)/eco_b.def --budget $(ECO_B_BUDGET) \
+		--list $(ECO_B_DIR)/changes.txt
+
+# Count the instances that the ECO added and moved
+eco-b-count:
+	python3 eco/count_changes.py $(FLOW_DIR)/9_route.def $(ECO_B_DIR)/eco_b.def --budget $(ECO_B_BUDGET) \
+		--list $(ECO_B_DIR)/changes.txt
+
+# Show that the count fails on a budget that the ECO exceeds
+eco-b-count-bad:
+	@if python3 eco/count_changes.py $(FLOW_DIR)/9_route.def $(ECO_B_DIR)/eco_b.def --budget 10; then \
+		echo "eco-b-count-bad: the count passed a budget of 10"; exit 1; \
+	else \
+		echo "eco-b-count-bad: the count failed on a budget of 10, as it must"; \
+	fi
+
+# GDS of the revision B layout
+eco-b-gds: eco-b
+	$(call content_stage,$(ECO_B_DIR)/gds.stamp,flow/gds.py $(ECO_B_DIR)/eco_b.def,$(ECO_B_DIR)/almada_tsdf_b.gds,\
+		$(GDS_PYTHON) flow/gds.py $(ECO_B_DIR)/eco_b.def $(ECO_B_DIR)/almada_tsdf_b.gds > $(ECO_B_DIR)/gds.log 2>&1)
+
+# Prove the revision B netlist equal to the patched RTL
+eco-b-equiv: eco-b eco-b-rtl
+	tools/equiv.sh $(ECO_B_DIR)/almada_tsdf_b.v $(ECO_B_DIR)/equiv $(ECO_B_DIR)/rtl_b_files.f $(EQUIV_THREADS)
+
+# Whole sign-off of revision B
+eco-b-signoff: eco-b-gds eco-b-synth
+	$(SIGNOFF) run signoff/almada_tsdf_b.toml -D flow=$(FLOW_DIR) -D eco=$(ECO_B_DIR) -j $(THREADS) --out build/signoff/almada_tsdf_b

@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# Whole sign-off of both revisions
+
+set -u
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-8}
+passed=0
+failed=0
+failures=()
+
+# Run one step and count it
+step() {
+    local name=$1
+    shift
+    local log=build/signoff_all/$name.log
+    local start=$SECONDS
+    echo "signoff: $name: running"
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "signoff: $name: passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "signoff: $name: FAILED in $((SECONDS - start)) s, last lines of $log:"
+        tail -n 25 "$log" | sed 's/^/    /'
+    fi
+}
+
+# Run a whole sign-off and demand a pass
+signoff_pass() {
+    local config=$1
+    local out=$2
+    signoff run "$config" -j "$THREADS" --out "$out"
+    python3 scripts/verdict.py "$out/report.json" PASS
+}
+
+mkdir -p build/signoff_all
+
+# Build revision A to GDS and its hand-off views
+step flow make gds views THREADS="$THREADS"
+step signoff-a signoff_pass signoff/almada_tsdf.toml build/signoff/almada_tsdf
+
+# Run the project's own checks on revision A
+step clock-report make clock-report THREADS="$THREADS" CLOCK_SPEF_DIR=build/signoff/almada_tsdf/parasitics
+step scan-shift make scan-shift THREADS="$THREADS"
+step four-state make fourstate
+step floorplan make check-floorplan THREADS="$THREADS"
+step cycle-match make cycle-match THREADS="$THREADS"
+
+# Build revision B by ECO and sign it off
+step eco-b make eco-b-gds eco-b-equiv eco-b-synth eco-b-test THREADS="$THREADS"
+step signoff-b signoff_pass signoff/almada_tsdf_b.toml build/signoff/almada_tsdf_b
+
+if [ ${#failures[@]} -gt 0 ]; then
+    echo "signoff: failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,162 @@
+# Almada-TSDF revision B sign-off
+
+include = "signoff/almada_tsdf.limits.toml"
+
+# Patched RTL, written beside the ECO's layout with the bench told to expect revision B
+design = "$eco/design_b.json"
+
+# Register clock beside the core clock
+# clk_reg is clk_core divided by two outside the block, with rising edges aligned at the pins.
+related_clocks = [["clk_core", "clk_reg"]]
+
+# Build folders of the frozen layout and the ECO
+[vars]
+flow = "build/flow"
+eco = "build/flow_eco_b"
+
+[files]
+synth = "$eco/synth/almada_tsdf.v"
+def = "$eco/eco_b.def"
+gds = "$eco/almada_tsdf_b.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Functional mode
+[[mode]]
+name = "func"
+sdc = ["constraints/almada_tsdf.sdc"]
+
+# Scan shift
+[[mode]]
+name = "shift"
+sdc = ["constraints/almada_tsdf.sdc"]
+
+# Scan added after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and are stitched after placement, so scan_in and scan_out carry the chains only in the layout"
+
+# Scan pins in functional mode
+# The chain ends stay on their pins, so the chip times them at the budget that the constraints give.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Fields that the block never reads
+[[allow]]
+what = "unread_input"
+names = ["pt0_data[58]", "pt0_data[59]", "pt0_data[60]", "pt0_data[61]", "pt0_data[62]", "pt0_data[63]",
+         "pt1_data[58]", "pt1_data[59]", "pt1_data[60]", "pt1_data[61]", "pt1_data[62]", "pt1_data[63]"]
+reason = "a point is 58 bits wide, and bits 63 to 58 of the point word are ignored (Almada-TSDF specification, Points)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words at aligned addresses, so the byte offset within a word is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]",
+         "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]",
+         "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]",
+         "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "no writable register field lies above bit 15, so the upper half of a write and its strobes are ignored"
+
+# Responses that never report an error
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every access is answered OKAY, since an unmapped address reads 0 and ignores writes (Almada-TSDF interface, Registers)"
+
+# Reset synchronizers in functional mode
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "each reset pin is sampled as data by its own two-stage reset_sync"
+
+# Reset bypass in scan shift
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "test_mode passes each reset pin straight to its flops, and the tester drives it on its clock's edge"
+
+# Tester budgets in scan shift
+# The tester drives and strobes every pin at 25 MHz, so each port keeps a quarter of the period.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# SRAM read data
+[[timing.macro_pin]]
+name = ["bank*.u_lane.memory.memory/A_DOUT*"]
+reason = "the SRAM's Liberty gives A_DOUT a max_capacitance of 6.4e-14 pF, a farad value in a pF unit that no wire meets; the SDC holds these pins to 64 fF"
+
+# Block share of the IR-drop limit
+# The chip grid's drop to the TopMetal1 pins adds to the block's, so the block keeps half of the
+# 3% for itself.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.5
+
+# Power from the spread-scene workload
+# The window is the run's steady state, as the bench reports it.
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
+# Decks
+# Over 10,000 cells the extra rules are left out, as at a release.
+[decks]
+extra_rules = false
+
+# Frozen layout of revision A
+# The ECO rewires spares in place, so ports, pins, outline, clock tree and placement stay, and the
+# grid's straps on TopMetal1 keep their shapes. Metal5 carries both straps and signal wires, so it
+# is left out. The cells under except are those that the ECO's timing repair resized and shifted
+# by a few sites, and one spare tie that repair pushed aside, as the ECO's change list gives them.
+[frozen]
+start = "$flow/9_route.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+layers = ["TopMetal1", "TopVia1"]
+except = ["_34751_", "_34829_", "_34906_", "_35497_", "_35661_", "_35751_", "_36184_", "_36199_",
+          "_36523_", "_36533_", "_36701_", "_36707_", "_36773_", "_38331_", "_39346_", "_39450_",
+          "_40201_", "_40645_", "_40877_", "_40882_", "_41834_", "_41860_", "_41864_", "_41866_",
+          "_41954_", "_42067_", "_42473_", "_42871_", "_42883_", "_42890_", "_42942_", "_43305_",
+          "_43380_", "_43392_", "_45298_", "_45406_", "_45785_", "_45848_", "_46018_", "_46074_",
+          "_47108_", "_47538_", "_48180_", "_48615_", "_48623_", "_48637_", "_48638_", "_48651_",
+          "_48652_", "_48841_", "_49329_", "_49552_", "_50162_", "_51039_", "_51231_", "_51234_",
+          "_51243_", "_51248_", "_51256_", "_51391_", "_51415_", "_51514_", "_51595_", "_51632_",
+          "_51635_", "_51636_", "_51864_", "_52677_", "_52705_",
+          'bank\[0\].u_lane.spare_nor2b_1_0', 'bank\[0\].u_lane.spare_or2_1_0',
+          'bank\[0\].u_lane.spare_tie_6', 'bank\[2\].u_lane.spare_or2_1_0',
+          'bank\[3\].u_lane.spare_or2_1_0', 'bank\[6\].u_lane.spare_or2_1_0', "rebuffer12110",
+          "rebuffer3031", "rebuffer3044", "rebuffer3049", "rebuffer3298", "rebuffer3332",
+          "rebuffer5183", "rebuffer5195", "rebuffer5388", "rebuffer5471", "rebuffer5648",
+          "rebuffer6411", "rebuffer6414", "rebuffer6430", "rebuffer6436", "rebuffer6437",
+          "rebuffer6438", "rebuffer6440", "rebuffer6614", "rebuffer6697", "rebuffer8822",
+          "rebuffer8959", "rebuffer8963"]
+reason = "revision B is a spare-cell ECO on the routed revision A database, with floorplan, macros, grid and clock tree frozen; timing repair on the new selects' paths resized and shifted the cells under except"
+
+# ECO budget of the specification
+[[goal]]
+figure = "eco_instances"
+value = "cells_added + cells_moved"
+max = 400
+
+# Truncating lanes under revision B
+# The patch is applied from inside the RTL copy, because patch refuses a path through the build
+# link.
+[[fault]]
+name = "truncating_lanes"
+build = "patch -p1 -d build/flow_eco_b/rtl_b < tests/cases/revision_b_truncate.patch"
+fails = "bench"

@@ -139,6 +139,26 @@ slow corners. Figures from the router's own estimate are marked "flow", those fr
      - 0
      - 876,219
      - :doc:`eco_trial`
+   * - 13
+     - 10
+     - whole sign-off of revision A (run 9), recorded
+     - +0.666 (sign-off)
+     - 0
+     - +0.023
+     - 0
+     - 0
+     - 875,620
+     - :doc:`signoff_pass`
+   * - 14
+     - 10
+     - whole sign-off of revision B (run 12), recorded
+     - +0.064 (sign-off)
+     - 0
+     - +0.022
+     - 0
+     - 0
+     - 876,219
+     - :doc:`signoff_pass`
 
 The cycle match of the restructured RTL against the first release is recorded
 in :doc:`cycle_match`.

@@ -80,6 +80,7 @@ help:
 	@echo "make place        synthesis through detailed placement"
 	@echo "make eco-b        revision B rounding ECO on a copy of the routed layout, with its change count"
 	@echo "make eco-b-gds    GDS of the revision B layout"
+	@echo "make eco-b-views  hand-off views of revision B in build/views_b"
 	@echo "make eco-b-equiv  revision B netlist against the patched RTL"
 	@echo "make eco-b-test   lane unit test on the patched RTL"
 	@echo "make eco-b-synth  synthesis of the patched RTL, the reference netlist of revision B"

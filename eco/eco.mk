@@ -4,7 +4,7 @@ ECO_B_DIR ?= build/flow_eco_b
 ECO_B_RTL = $(ECO_B_DIR)/rtl_b
 ECO_B_BUDGET = 400
 
-.PHONY: eco-b-rtl eco-b-synth eco-b-test eco-b eco-b-count eco-b-count-bad eco-b-gds eco-b-equiv eco-b-signoff
+.PHONY: eco-b-views eco-b-rtl eco-b-synth eco-b-test eco-b eco-b-count eco-b-count-bad eco-b-gds eco-b-equiv eco-b-signoff
 
 # Copy the frozen RTL and apply the revision B patch
 # The design description of the copy is written beside it for sign-off.
@@ -61,3 +61,23 @@ eco-b-equiv: eco-b eco-b-rtl
 # Whole sign-off of revision B
 eco-b-signoff: eco-b-gds eco-b-synth
 	$(SIGNOFF) run signoff/almada_tsdf_b.toml -D flow=$(FLOW_DIR) -D eco=$(ECO_B_DIR) -j $(THREADS) --out build/signoff/almada_tsdf_b
+
+# Hand-off views of revision B
+# The same sessions as revision A's views, from the ECO's database.
+ECO_B_VIEWS ?= build/views_b
+ECO_B_VIEWS_ENV = $(FLOW_ENV) VIEWS_DIR=$(ECO_B_VIEWS) VIEWS_DATABASE=$(ECO_B_DIR)/eco_b.odb
+ECO_B_VIEWS_INPUTS = flow/views.tcl $(FLOW_COMMON) $(SDC_FILES) constraints/almada_tsdf_views.sdc $(ECO_B_DIR)/eco_b.odb
+eco-b-views: eco-b-gds
+	@mkdir -p $(ECO_B_VIEWS)
+	$(call content_stage,$(ECO_B_DIR)/views_block.stamp,$(ECO_B_VIEWS_INPUTS),$(ECO_B_VIEWS)/almada_tsdf.lef,\
+		$(ECO_B_VIEWS_ENV) VIEWS_SESSION=block $(PNR) flow/views.tcl > $(ECO_B_DIR)/views_block.log 2>&1)
+	$(call content_stage,$(ECO_B_DIR)/views_slow.stamp,$(ECO_B_VIEWS_INPUTS),$(ECO_B_VIEWS)/almada_tsdf_slow.lib,\
+		$(ECO_B_VIEWS_ENV) VIEWS_SESSION=slow $(PNR) flow/views.tcl > $(ECO_B_DIR)/views_slow.log 2>&1)
+	$(call content_stage,$(ECO_B_DIR)/views_typ.stamp,$(ECO_B_VIEWS_INPUTS),$(ECO_B_VIEWS)/almada_tsdf_typ.lib,\
+		$(ECO_B_VIEWS_ENV) VIEWS_SESSION=typ $(PNR) flow/views.tcl > $(ECO_B_DIR)/views_typ.log 2>&1)
+	$(call content_stage,$(ECO_B_DIR)/views_fast.stamp,$(ECO_B_VIEWS_INPUTS),$(ECO_B_VIEWS)/almada_tsdf_fast.lib,\
+		$(ECO_B_VIEWS_ENV) VIEWS_SESSION=fast $(PNR) flow/views.tcl > $(ECO_B_DIR)/views_fast.log 2>&1)
+	$(call content_stage,$(ECO_B_DIR)/views_gds.stamp,$(ECO_B_DIR)/almada_tsdf_b.gds,$(ECO_B_VIEWS)/almada_tsdf.gds,\
+		cp $(ECO_B_DIR)/almada_tsdf_b.gds $(ECO_B_VIEWS)/almada_tsdf.gds)
+	@grep '^worst slack' $(ECO_B_DIR)/views_slow.log $(ECO_B_DIR)/views_typ.log $(ECO_B_DIR)/views_fast.log
+	python3 scripts/check_views.py --views $(ECO_B_VIEWS) --def $(ECO_B_DIR)/eco_b.def --gds $(ECO_B_DIR)/almada_tsdf_b.gds

@@ -2,10 +2,11 @@
 
 source flow/settings.tcl
 set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/views"}]
+set views_database [expr {[info exists ::env(VIEWS_DATABASE)] ? $::env(VIEWS_DATABASE) : "$flow_dir/9_route.odb"}]
 set session $::env(VIEWS_SESSION)
 file mkdir $views_dir
 set rules $platform/rcx_patterns.rules
-puts "views: session $session from $flow_dir/9_route.odb into $views_dir"
+puts "views: session $session from $views_database into $views_dir"
 
 # Write the abstract, the netlist and the constraints
 # The constraints are read with both corners loaded, as in the flow, so that the port budgets count
@@ -18,7 +19,7 @@ if {$session eq "block"} {
     foreach lib $fast_libs {
         read_liberty -corner fast $lib
     }
-    read_db $flow_dir/9_route.odb
+    read_db $views_database
     extract_parasitics -for_timing -ext_model_file $rules
 
     # Read the functional mode after the tree
@@ -59,7 +60,7 @@ switch $session {
 foreach lib $libs {
     read_liberty $lib
 }
-read_db $flow_dir/9_route.odb
+read_db $views_database
 
 # Extract the parasitics
 # The platform's rules hold one model, which the flow and sign-off use at every corner, so the three

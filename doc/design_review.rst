@@ -39,8 +39,9 @@ their number in the runs table.
      - Bias row ``round_bias`` and carry-select select ``round_select`` in
        revision A, rewired by the ECO.
      - model tests (worked cases, tree formulation against the rounding
-       definition), bench ``lane`` and lane unit test (revision A cases). No
-       instance count of the ECO is recorded yet.
+       definition), bench ``lane`` and lane unit test (both revisions), the
+       revision-B sign-off (101 instances added or moved, run 12, and
+       *Revision B ECO*)
    * - R4
      - With equal sequences camera 0 wins every shared bank and camera 1
        starves.

@@ -159,6 +159,16 @@ slow corners. Figures from the router's own estimate are marked "flow", those fr
      - 0
      - 876,219
      - :doc:`signoff_pass`
+   * - 15
+     - 10
+     - ``make signoff`` from a clean checkout, both revisions
+     - +0.666 / +0.064 (sign-off)
+     - 0
+     - +0.023 / +0.022
+     - 0
+     - 0
+     - 875,620 / 876,219
+     - :doc:`make_signoff`
 
 The cycle match of the restructured RTL against the first release is recorded
 in :doc:`cycle_match`.

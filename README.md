@@ -55,8 +55,11 @@ function (see [runs/bank_count.rst](runs/bank_count.rst)).
 
 ## Status
 
-Both revisions give `SIGNOFF PASS` in whole sign-off runs 13 and 14, on layouts
-built from commit 2555530, with `--record` into `runs/signoff.csv`. The project's own
+Both revisions are signed off. They give `SIGNOFF PASS` in whole sign-off runs 13
+and 14, on layouts built from commit 2555530, with `--record` into
+`runs/signoff.csv`. `make signoff` on a clean clone of commit beb23e3 (run 15,
+[runs/make_signoff.rst](runs/make_signoff.rst)) rebuilt both revisions, repeated
+those figures and passed every step in 23 minutes. The project's own
 checks (clock report, scan shift, four-state reset run, floorplan and scan check,
 cycle match, ECO count, hand-off views) pass on the same build. There is no
 `signoff/pending` file, because nothing that the sign-off command or those checks
@@ -72,7 +75,7 @@ Closed:
   mismatch at any port in any cycle.
 - Floorplan, scan, clock trees, routing, GDS and hand-off views of both revisions.
 - Revision B as a spare-cell ECO of 101 instances, proved equal to the patched RTL.
-- CI (`make test`): 11 checks in about 5 minutes from a clean clone.
+- CI (`make test`): 11 checks in 255 s from a clean clone of commit 935a929.
 
 Open:
 

@@ -169,6 +169,16 @@ slow corners. Figures from the router's own estimate are marked "flow", those fr
      - 0
      - 875,620 / 876,219
      - :doc:`make_signoff`
+   * - 16
+     - 10
+     - whole sign-off of both revisions with the release bars
+     - +0.666 / +0.064 (sign-off)
+     - 0
+     - +0.023 / +0.022
+     - 0
+     - 0
+     - 875,620 / 876,219
+     - :doc:`signoff_pass`
 
 The cycle match of the restructured RTL against the first release is recorded
 in :doc:`cycle_match`.

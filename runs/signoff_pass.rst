@@ -69,3 +69,14 @@ design of over 10,000 cells, and sign-off did not check metal density. The
 revision-B setup margin of +0.064 ns is thin and rests on the ECO's aim of
 +0.25 ns in the flow's extraction, which was set from this layout's extraction
 gap (:doc:`eco_trial`).
+
+Release bars
+------------
+
+Runs of both configurations with ``--release`` on the same layouts (run 16) also
+ended in ``SIGNOFF PASS``, in 11.2 and 13.3 minutes on 8 jobs:
+
+.. code-block:: text
+
+   SIGNOFF PASS almada_tsdf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS almada_tsdf_b: 32 passed; not applicable: rebuilt, levels

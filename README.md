@@ -59,7 +59,8 @@ Both revisions are signed off. They give `SIGNOFF PASS` in whole sign-off runs 1
 and 14, on layouts built from commit 2555530, with `--record` into
 `runs/signoff.csv`. `make signoff` on a clean clone of commit beb23e3 (run 15,
 [runs/make_signoff.rst](runs/make_signoff.rst)) rebuilt both revisions, repeated
-those figures and passed every step in 23 minutes. The project's own
+those figures and passed every step in 23 minutes. Both configurations also pass
+with the release bars (`--release`, run 16). The project's own
 checks (clock report, scan shift, four-state reset run, floorplan and scan check,
 cycle match, ECO count, hand-off views) pass on the same build. There is no
 `signoff/pending` file, because nothing that the sign-off command or those checks

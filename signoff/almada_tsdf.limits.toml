@@ -81,3 +81,9 @@ min = 500
 [[goal]]
 figure = "bench_repeat_updates_per_kcycle"
 min = 500
+
+# Outline at 52% starting utilization, fixed at RTL freeze
+# Die 2649.12 x 1655.64 um, 1.6:1, long edge north
+[[goal]]
+figure = "die_area_um2"
+max = 4390000

@@ -146,3 +146,35 @@ unit:
 	$(call unit_run,tests/unit/bank_queue.f,bank_queue_tb,$(UNIT_DIR)/bank_queue.log)
 	$(call unit_run,tests/unit/booth_mul_add.f,booth_mul_add_tb,$(UNIT_DIR)/booth_mul_add.log)
 	$(call unit_run,tests/unit/update_lane.f,update_lane_tb,$(UNIT_DIR)/update_lane.log)
+
+.PHONY: bench-bad bench_bad_run
+
+# Run one test of the top testbench on an RTL tree
+# $(1) is the folder that holds rtl/, $(2) the output folder, $(3) the test.
+define bench_run
+	@test -n "$(PDK_ROOT)" || { echo "bench: PDK_ROOT is not set"; exit 1; }
+	@mkdir -p $(2)
+	@printf '%s\n' +define+FUNCTIONAL -I. $(SRAM_MODELS) $(CELL_MODELS) $(addprefix $(1)/,$(RTL_FILES)) tb/almada_tsdf_tb.sv > $(2)/files.f
+	@echo "bench: test $(3) on $(1)/rtl, log in $(2)/sim.log"
+	@$(SIM) -f $(2)/files.f --top almada_tsdf_tb --seed 1 --threads 1 +test=$(3) +period_ns=8.333 > $(2)/sim.log 2>&1; \
+	status=$$?; \
+	grep -E '^BENCH' $(2)/sim.log | head -8; \
+	grep -q '^BENCH PASS' $(2)/sim.log && [ $$status -eq 0 ]
+endef
+
+# Show that the apply test finds the ports released with an apply pending after a page
+bench-bad:
+	@rm -rf $(CHECKS_DIR)/bench_bad
+	@mkdir -p $(CHECKS_DIR)/bench_bad/rtl
+	@cp rtl/*.v $(CHECKS_DIR)/bench_bad/rtl/
+	patch -p1 -d $(CHECKS_DIR)/bench_bad < tests/cases/page_ack_apply_pending.patch
+	@if $(MAKE) --no-print-directory bench_bad_run; then \
+		echo "bench-bad: the apply test passed a release of the ports with an apply pending"; exit 1; \
+	elif grep -q '^BENCH FAIL apply cycle' $(CHECKS_DIR)/bench_bad/sim.log; then \
+		echo "bench-bad: the apply test failed on the early release, as it must"; \
+	else \
+		echo "bench-bad: the run failed, but not in a check of the apply test"; exit 1; \
+	fi
+
+bench_bad_run:
+	$(call bench_run,$(CHECKS_DIR)/bench_bad,$(CHECKS_DIR)/bench_bad,apply)

@@ -9,6 +9,9 @@ SYNTH_SCRIPT = tools/synth.tcl
 # Place and route
 PNR = laypnr -exit
 
+# Extraction, with sign-off's extractor
+EXTRACT = openroad -no_init -exit
+
 # Pictures
 IMAGE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 

@@ -76,6 +76,7 @@ help:
 	@echo "make model        Murphi models (outside CI)"
 	@echo "make cycle-match  first release against the current RTL"
 	@echo "make cycle-match-bad  the cycle match on a deliberately late ready"
+	@echo "make bench-bad     the apply test on a page acknowledge that drops a pending apply"
 	@echo "make loop-paths   worst accept and lane loop paths after placement"
 	@echo "make place        synthesis through detailed placement"
 	@echo "make eco-b        revision B rounding ECO on a copy of the routed layout, with its change count"

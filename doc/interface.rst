@@ -278,6 +278,11 @@ Where requests meet
        continues.
    * - Apply and page start pending together
      - The apply is served first.
+   * - Apply requested while a page operation runs
+     - The apply is served after the last beat, before the ports are released,
+       so ``pt0_ready`` and ``pt1_ready`` stay low from the page through the
+       apply. ``CTRL.APPLY`` reads 1 until then. Points accepted after the
+       release use the new configuration.
    * - AXI4-Lite write and read of one register at one edge
      - The read returns the value before the write.
    * - AXI4-Lite write and read accepted together

@@ -756,6 +756,8 @@ class test_runs extends port_tasks;
     config_t current;
     longint write_edge;
     longint boundary;
+    longint last_beat;
+    longint held_taken[2];
     int latency;
     int worst;
     int last_cycle_hits;
@@ -878,6 +880,55 @@ class test_runs extends port_tasks;
     page_wait("page out after the apply");
     wait (apply_tracked);
     note($sformatf("apply hold from edge %0d, page start write at edge %0d", apply_boundary, write_edge));
+
+    drain("apply and page out together");
+
+    // Apply requested while a page in runs, so that the page ends with the apply pending
+    // Offer no dropped points here, so that a point taken before the new copy lands in voxels the scoreboard does not expect.
+    note("apply requested during a page in");
+    for (int i = 0; i < 500; i++) begin
+      offer_point(0, spread_point(first, 0, 15, 0), 0);
+      offer_point(1, spread_point(first, 1, 15, 0), 0);
+    end
+    wait_cycles(150);
+    fill_page(1);
+    page_arm(2, 100, 20);
+    axi_write(CTRL, {28'd0, 1'b1, 2'd2, 1'b0});
+    while (in_beats < 1500) begin
+      wait_cycles(1);
+    end
+    write_config(second);
+    apply_config(1'b0);
+    write_edge = last_write_edge;
+    note($sformatf("apply written at edge %0d, %0d beats into the page in", write_edge, in_beats));
+    expect_register(CTRL, 32'h9, 32'h9, "CTRL with an apply requested in the page in: APPLY pending, START running");
+    expect_register(STATUS, 32'hd, 32'h1, "STATUS with an apply requested in the page in: PAGE_BUSY, not APPLIED or REFUSED");
+
+    // Check the release after the last beat
+    while (!page_complete) begin
+      wait_cycles(1);
+    end
+    last_beat = sampled_edge;
+    held_taken[0] = taken[0];
+    held_taken[1] = taken[1];
+    page_wait("page in with an apply pending");
+    wait (apply_tracked);
+    note($sformatf("page in ended at edge %0d, apply released the ports at edge %0d", last_beat, apply_release));
+    if (apply_release <= last_beat) begin
+      fail($sformatf("ports released at edge %0d, before the last beat of the page in at edge %0d (Page operations, step 4)",
+                     apply_release, last_beat));
+    end
+    expect_register(CTRL, 32'h9, 32'h0, "CTRL after the apply that followed the page in");
+    expect_register(STATUS, 32'hd, 32'h4, "STATUS after the apply that followed the page in: APPLIED, not REFUSED");
+
+    // Resume the traffic in the new configuration
+    for (int i = 0; i < 100; i++) begin
+      offer_point(0, spread_point(second, 0, 16, 1), 0);
+      offer_point(1, spread_point(second, 1, 16, 1), 0);
+    end
+    wait_taken(0, held_taken[0] + 100, 2000, "traffic after the apply that followed the page in");
+    wait_taken(1, held_taken[1] + 100, 2000, "traffic after the apply that followed the page in");
+    note($sformatf("%0d and %0d points taken since the release", taken[0] - held_taken[0], taken[1] - held_taken[1]));
   endtask
 
   // Keep both cameras on four banks so that the pipelines drain slowly

@@ -107,7 +107,7 @@ workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
+
 # Decks
-# Over 10,000 cells the extra rules are left out, as at a release.
-[decks]
-extra_rules = false
+# Over 10,000 cells a release leaves out the kit's extra rules. signoff/almada_tsdf_extra.toml runs
+# this configuration with them.

@@ -115,9 +115,8 @@ from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
 # Decks
-# Over 10,000 cells the extra rules are left out, as at a release.
-[decks]
-extra_rules = false
+# Over 10,000 cells a release leaves out the kit's extra rules. signoff/almada_tsdf_b_extra.toml runs
+# this configuration with them.
 
 # Frozen layout of revision A
 # The ECO rewires spares in place, so ports, pins, outline, clock tree and placement stay, and the

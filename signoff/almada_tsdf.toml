@@ -109,5 +109,5 @@ to_ns = "workload_end_ns"
 
 
 # Decks
-# Over 10,000 cells a release leaves out the kit's extra rules. signoff/almada_tsdf_extra.toml runs
-# this configuration with them.
+# A whole run checks the kit's extra rules too, and a release leaves them out over 10,000 cells.
+# signoff/almada_tsdf_extra.toml runs them alone, for a drc run of its own.

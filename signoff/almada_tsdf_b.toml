@@ -115,8 +115,8 @@ from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
 # Decks
-# Over 10,000 cells a release leaves out the kit's extra rules. signoff/almada_tsdf_b_extra.toml runs
-# this configuration with them.
+# A whole run checks the kit's extra rules too, and a release leaves them out over 10,000 cells.
+# signoff/almada_tsdf_b_extra.toml runs them alone, for a drc run of its own.
 
 # Frozen layout of revision A
 # The ECO rewires spares in place, so ports, pins, outline, clock tree and placement stay, and the

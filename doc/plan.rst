@@ -501,7 +501,40 @@ Bank count
 ----------
 
 ``BANKS`` is chosen after the first synthesis so that the synthesized logic cells
-(buffers and ties aside) come nearest 31,000. The result is in the runs table.
+(buffers and ties aside) come nearest 31,000. Ten banks come nearest, so
+``BANKS`` is 10.
+
+The first estimate of about 31,000 cells at twelve banks is corrected here from
+the synthesis trials at twelve and ten banks. The block is a fixed part and a
+slice for each bank:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Logic cells
+     - Registers
+   * - Fixed part: skids, voxelizers, router, brick engine, control and
+       register file
+     - about 8,100
+     - 2,298
+   * - Each bank: lane with its multiply-add and factor table, and queue
+     - about 3,160
+     - 466
+   * - Planned at ten banks
+     - about 39,700
+     - 6,958
+   * - Planned at twelve banks
+     - about 46,100
+     - 7,890
+
+The first estimate left about 1,900 cells for each bank. A bank needs about
+3,160, because its registers alone are 466 cells. The queue keeps its eight
+entries in flops (243 registers), a depth that the throughput goal needs, and
+the lane keeps 223 registers for its two-cycle forwarding loop, the stored word
+and the pipeline of the multiply-add. Every register is a single-bit cell that
+becomes a scan flop, and the factor table is decoded into gates, since the kit's
+library has no ROM. The design is compared with this plan in the README.
 
 Floorplan
 ---------

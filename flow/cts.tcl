@@ -36,9 +36,9 @@ proc clock_offsets {} {
     return $offsets
 }
 
-# Measure how far the register clock is from its aim at the worse corner
+# Measure how far the register clock is from the core clock at the worse corner
 proc clock_miss {offsets} {
-    return [tcl::mathfunc::max {*}[lmap offset $offsets { expr {abs($offset + $::clock_match_aim)} }]]
+    return [tcl::mathfunc::max {*}[lmap offset $offsets { expr {abs($offset)} }]]
 }
 set offsets [clock_offsets]
 puts [format "cts: the register clock arrives %.3f ns (slow) and %.3f ns (fast) before the core clock" {*}$offsets]
@@ -121,7 +121,7 @@ puts [format "cts: %d pad cells on the register clock, which now arrives %.3f ns
     [llength $best] {*}$offsets]
 set mismatch [clock_miss $offsets]
 if {$mismatch > $clock_match_tolerance} {
-    puts "cts: warning: the register clock misses its aim by up to [format %.3f $mismatch] ns"
+    puts "cts: warning: the register clock misses the core clock by up to [format %.3f $mismatch] ns"
 }
 
 # Count port budgets from the tree

@@ -21,11 +21,6 @@ set revision_shift 8
 # Repair rounds at most after the rewiring
 set repair_rounds 3
 
-# Setup aim of the new selects in the flow's extraction
-# Sign-off's extraction read the stage B paths through the new selects up to 0.19 ns slower than
-# the flow's, so the ECO repairs them to 0.25 ns instead of the flow's usual margin.
-set select_margin 0.25
-
 # Find the driver of a net
 proc eco_net_driver {net} {
     foreach term [$net getITerms] {
@@ -216,7 +211,7 @@ foreach bit $revision_bits {
 }
 
 # Time the lanes before the change
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_routed $eco_dir/reports/eco_before
 set slack_before [dict create]
 foreach prefix $lanes {
     set select [dict get $selects $prefix]
@@ -224,6 +219,13 @@ foreach prefix $lanes {
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+# Setup aim of the new selects
+# The flow extracts as sign-off does, so the new paths are repaired to the frozen layout's own
+# worst setup slack, as far as the instance budget allows. The ECO then leaves the block's worst
+# path where revision A has it.
+set select_margin [expr {floor([sta::worst_slack -max] * 1000) / 1000.0}]
+puts [format "eco_b: setup aim of the new selects %.3f ns" $select_margin]
 
 # Hold aim of the ECO
 # Setup repair sizes up cells that short paths into the SRAM data pins share, so hold is repaired
@@ -357,7 +359,7 @@ proc route_touched {round} {
     global_route -end_incremental
     detailed_route -output_drc $::eco_dir/reports/eco_drc_$round.rpt -verbose 1
     set ::touched_nets {}
-    extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
+    extract_routed $::eco_dir/reports/eco_round_$round
     set worst {}
     foreach prefix $::lanes {
         set slack [lindex [slack_through [dict get $::new_selects $prefix]] 0]
@@ -401,8 +403,8 @@ set worst [route_touched 1]
 # Repair setup where the new selects miss, and the broken limits
 # Repair takes extracted wires and moves no cell for shorter wires. Every path of the frozen layout
 # has more slack than the selects' aim, so only the new paths are repaired. Setup repair only sizes
-# cells up, a few at a time, because its full set of moves added and moved over 800 instances for
-# this aim. Registers are held, because the clock tree is frozen with its sinks, and so are the SRAM
+# cells up, a few at a time, because its full set of moves added and moved over 800 instances for an aim of
+# 0.25 ns. Registers are held, because the clock tree is frozen with its sinks, and so are the SRAM
 # read data nets, whose limit no buffer meets. The fill leaves room for the repair, and every cell
 # that repair neither adds nor sizes is locked in place while the others are legalized. Repair
 # itself can shift a neighbour to make room for a larger cell, so the moved cells are counted
@@ -487,7 +489,7 @@ write_def $eco_dir/eco_b.def
 write_verilog $eco_dir/almada_tsdf_b.v
 
 # Report timing on the extracted wires
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_routed $eco_dir/reports/eco_final
 foreach prefix $lanes {
     lassign [dict get $slack_before $prefix] before before_end
     lassign [slack_through [dict get $new_selects $prefix]] after after_end

@@ -178,7 +178,7 @@ check_power_grid -net VSS
 write_stage 9_route
 
 # Report timing on the extracted wires
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_routed $flow_dir/9_route
 report_design_area
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

@@ -85,10 +85,8 @@ set core_clock clk_core
 set register_file_clock clk_reg
 set clock_match_tolerance 0.05
 
-# Sign-off's extraction reads the long wires of the core tree slower than the flow's estimates. It
-# found the register clock 0.12 ns (slow) and 0.11 ns (fast) early on a routed block whose tree the
-# flow had matched to 0.00 and 0.04 ns, so the flow aims the register clock this much late.
-set clock_match_aim 0.05
+# The tree matches the register clock on estimated wires, and the clock report judges it again on
+# the extracted ones, which are sign-off's.
 set clock_pad_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4 sg13g2_buf_16}
 set clock_pad_limit 8
 set clock_pad_trials 12
@@ -123,6 +121,42 @@ set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set route_threads 8
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# Extraction of each corner
+# The flow's extraction is sign-off's: OpenROAD's extractor with the kit's rules, run on the routed
+# DEF by flow/extract.tcl. The router's own extractor read 4% more capacitance than it on the median
+# net of a routed block, and 11% more on the nets of the worst paths, with no option that changed it.
+# The platform's setRC.tcl writes its estimates' via resistances (2 ohms a cut, 0.4 and 0.22 on the
+# top vias) into the database's cut layers, and extraction takes them from there. The technology
+# LEF's RESISTANCE of each cut layer is ten times as much, and sign-off extracts with it.
+set cut_resistances {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
+# The kit has one extraction model. Sign-off spreads it by the corner's RC, scaling every
+# capacitance by 1.12 at the slow corner and 0.88 at the fast one (the C_UNIT of its SPEF files),
+# and the flow scales its own extraction the same way.
+set corner_cap_scales {slow 1.12 typ 1.0 fast 0.88}
+
+# Extract a routed layout and load each corner's parasitics
+# The layout in memory is written as a DEF, which the extractor reads in a session of its own.
+proc extract_routed {spef_prefix {corners {slow fast}}} {
+    write_def ${spef_prefix}_extract.def
+    exec env EXTRACT_DEF=${spef_prefix}_extract.def EXTRACT_SPEF=$spef_prefix FLOW_THREADS=1 \
+        {*}$::env(EXTRACT_COMMAND) flow/extract.tcl > ${spef_prefix}_extract.log 2>@1
+    file delete ${spef_prefix}_extract.def
+    load_routed $spef_prefix $corners
+}
+
+# Load each corner's parasitics of an earlier extraction
+# A session of one corner gets that corner's copy alone.
+proc load_routed {spef_prefix {corners {slow fast}}} {
+    foreach corner $corners {
+        if {[llength $corners] == 1} {
+            read_spef ${spef_prefix}_$corner.spef
+        } else {
+            read_spef -corner $corner ${spef_prefix}_$corner.spef
+        }
+    }
+}
 
 # Read a stage's database with both timing corners
 # The slow corner times setup and the fast corner hold, each with its own cell and SRAM libraries.

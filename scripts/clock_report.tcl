@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 set stage [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "10_route"}]
-set corners {slow typical fast}
+set corners {slow typ fast}
 puts "clock_report: stage $stage, corners $corners"
 
 # Read the libraries of each corner
@@ -45,15 +45,9 @@ if {[info exists ::env(CLOCK_SPEF_DIR)] && $::env(CLOCK_SPEF_DIR) ne ""} {
         puts "clock_report: reading $spef_file for $corner"
         read_spef -corner $corner $spef_file
     }
-} elseif {$routed && [info commands set_signoff_aim] ne ""} {
-    puts "clock_report: extracting the routed wires"
-    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 } elseif {$routed} {
     puts "clock_report: extracting the routed wires"
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    set spef_file $flow_dir/reports/clock_report_$stage.spef
-    write_spef $spef_file
-    read_spef $spef_file
+    extract_routed $flow_dir/reports/clock_report_$stage $corners
 } else {
     puts "clock_report: estimating wires from the placement"
     estimate_parasitics -placement
@@ -147,7 +141,7 @@ foreach clock [get_clocks *] {
     set worst_pin ""
     foreach pin [all_registers -clock $name -clock_pins] {
         utl::redirectStringBegin
-        report_slews -scenes typical -digits 4 $pin
+        report_slews -scenes typ -digits 4 $pin
         set text [utl::redirectStringEnd]
         foreach value [regexp -all -inline {[0-9]+\.[0-9]+} $text] {
             if {$value > $worst} {

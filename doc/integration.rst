@@ -8,7 +8,18 @@ revisions, A and B, that differ only in the lanes' rounding and the ID register.
 Views
 -----
 
-.. list-table:: Files that ``make views`` writes to ``build/views``, with their sizes in run 9
+Both revisions are delivered as the same set of views under the same file names.
+``make views`` writes revision A's to ``build/views`` from the routed layout, and
+``make eco-b-views`` writes revision B's to ``build/views_b`` from the ECO's
+layout. Each target ends with the views check, which compares every file with
+the routed DEF: the netlist's ports, the abstract's size, pins, antenna data and
+supplies, each Liberty model's pins, arcs and corner, each SPEF file's design,
+ports and nets, both constraint files' clocks, test pins and port delays, and the
+GDS top cell and its extent.
+
+Views of release 1.0 come from commit XXXXXXX.
+
+.. list-table:: Files of each revision, with revision A's sizes in run 9
    :header-rows: 1
 
    * - View
@@ -32,18 +43,61 @@ Views
    * - Netlist without fill cells
      - ``almada_tsdf.v``
      - 6.8 MB
-   * - SPEF at the slow, typical and fast corners, all three from the kit's one
-       extraction model
+   * - SPEF at the slow, typical and fast corners
      - ``almada_tsdf_slow.spef``, ``almada_tsdf_typ.spef``,
        ``almada_tsdf_fast.spef``
      - 77 MB each
    * - SDC of the functional mode after the clock tree
      - ``almada_tsdf.sdc``
      - 0.2 MB
+   * - SDC of the scan shift mode after the clock tree
+     - ``almada_tsdf_shift.sdc``
+     - 0.2 MB
 
 Each Liberty view is written from the constraints without the driving cells, in a
 session with one corner loaded, so its clock-to-output figures belong to that
-corner.
+corner. Both SDC files are written in one session from the block's constraints,
+which pick their mode from ``SIGNOFF_MODE``.
+
+.. list-table:: Make targets of the views
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``views``, ``eco-b-views``
+     - Write the views of revision A or B and check them.
+   * - ``check-views-bad``, ``eco-b-check-views-bad``
+     - Break one view of each kind in a linked copy (a missing model, a netlist
+       without a port, an abstract without a pin, a model at another voltage, a
+       SPEF of another design, functional constraints without ``clk_reg``, shift
+       constraints of the functional mode, a GDS with another top cell) and pass
+       only when the check fails on each of them and on no other file.
+   * - ``model-compare``, ``eco-b-model-compare``
+     - Time each corner's Liberty model under a wrapper and the routed netlist
+       with its SPEF flat, and compare them by interface.
+
+Revisions
+---------
+
+The two revisions have the same outline, pins and supplies, so you can place
+either one. Their timing models differ by a few picoseconds, except at the
+AXI4-Lite inputs, where revision B has 0.85 ns less setup slack at the slow
+corner because the ECO lengthened the path from the read address to the read data
+register. Software tells them apart by the ID register at offset 0x28, whose bits
+15:8 hold the revision and bits 7:0 the bank count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Lanes' distance update
+     - ID register
+   * - A
+     - truncated
+     - 0x0000_0A0A
+   * - B
+     - rounded to nearest, ties away from zero, saturated after rounding
+     - 0x0000_0B0A
 
 Clocks
 ------
@@ -55,6 +109,14 @@ for the skew between the two clock pins. Deliver the two clocks to the pins
 within 200 ps of each other at every corner. A larger skew breaks hold between
 the register file and the core, and the Liberty model cannot show it, because
 those paths lie inside the block.
+
+The Liberty models carry the clock insertion delay of each tree as its
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and the block's port
+budgets count from its registers' mean clock arrival. Balance the chip's tree to
+that insertion, not to the clock pins. The same budgets counted from the clock
+pins make the model show hold misses of up to 1.16 ns at the inputs (slow
+corner), which flat timing of the block does not have (see the run record
+*Timing models against the block*).
 
 In scan shift both clock pins are driven in phase at 25 MHz.
 
@@ -88,3 +150,186 @@ The block's static IR drop is measured from its TopMetal1 pins. The chip grid's
 drop to those pins adds to it, so the 3% limit of each rail is shared out: the
 block keeps its own drop within 1.5%, and the chip must keep its drop to the
 block's pins within the other 1.5%.
+
+.. list-table:: Supply pins of the LEF abstract, both revisions
+   :header-rows: 1
+
+   * - Pin
+     - Layer
+     - Direction
+     - Width
+     - Pitch
+     - Stripes
+   * - ``VDD``
+     - TopMetal1
+     - north to south
+     - 3.0 um
+     - 75.6 um
+     - 35, of which the westmost (x = 54.68 um) is cut into five pieces
+   * - ``VSS``
+     - TopMetal1
+     - north to south
+     - 3.0 um
+     - 75.6 um
+     - 34
+
+``VDD`` and ``VSS`` stripes alternate 37.8 um apart, and each full stripe runs from
+about y = 18 um to 1637 um. The views check prints these figures from the abstract
+and fails if any shape of the abstract lies on TopMetal2.
+
+Antennas
+--------
+
+The LEF abstract carries antenna data for every pin that meets a device inside
+the block: ``ANTENNAGATEAREA`` on the inputs, ``ANTENNADIFFAREA`` on the outputs,
+and the partial metal areas and ratios of the block's own wires on both. Let the
+chip's router and antenna check read them, so that the chip's wire to each pin is
+judged against the gate area behind it. The views check fails if a connected pin
+lacks these figures.
+
+The 34 inputs that the block ignores (``pt0_data`` and ``pt1_data`` bits 63:58,
+``s_axi_awaddr`` and ``s_axi_araddr`` bits 1:0, ``s_axi_wdata`` bits 31:16 and
+``s_axi_wstrb`` bits 3:2) reach no device and carry no antenna data. Every other
+input drives one gate, that of a buffer, a delay cell or, for ``scan_en``, an
+inverter. ``test_mode`` is the exception, as it drives the select pins of two
+multiplexers directly. The router placed an ``sg13g2_antennanp`` diode on the
+nets of ``test_mode`` and ``clk_core``, and on no other input.
+
+Scan chains
+-----------
+
+The layout flow stitches the scan chains, so they exist only in its netlists
+(``scan_out`` is 0 in the RTL). Both revisions have the same 16 chains, none of
+them inverting, with 6,958 scan flops. The table is generated by
+``python3 scripts/scan_chains.py build/views/almada_tsdf.v``, which traces each
+chain of the netlist that the views write from the routed layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Scan input
+     - Scan output
+   * - 0
+     - ``clk_core``
+     - 456
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+   * - 1
+     - ``clk_core``
+     - 457
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+   * - 2
+     - ``clk_core``
+     - 456
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+   * - 3
+     - ``clk_core``
+     - 456
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+   * - 4
+     - ``clk_core``
+     - 456
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+   * - 5
+     - ``clk_core``
+     - 457
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+   * - 6
+     - ``clk_core``
+     - 456
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+   * - 7
+     - ``clk_core``
+     - 456
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+   * - 8
+     - ``clk_core``
+     - 456
+     - ``scan_in[8]``
+     - ``scan_out[8]``
+   * - 9
+     - ``clk_core``
+     - 457
+     - ``scan_in[9]``
+     - ``scan_out[9]``
+   * - 10
+     - ``clk_core``
+     - 456
+     - ``scan_in[10]``
+     - ``scan_out[10]``
+   * - 11
+     - ``clk_core``
+     - 456
+     - ``scan_in[11]``
+     - ``scan_out[11]``
+   * - 12
+     - ``clk_core``
+     - 456
+     - ``scan_in[12]``
+     - ``scan_out[12]``
+   * - 13
+     - ``clk_core``
+     - 457
+     - ``scan_in[13]``
+     - ``scan_out[13]``
+   * - 14
+     - ``clk_core``
+     - 456
+     - ``scan_in[14]``
+     - ``scan_out[14]``
+   * - 15
+     - ``clk_reg``
+     - 114
+     - ``scan_in[15]``
+     - ``scan_out[15]``
+
+To shift, hold ``scan_en`` and ``test_mode`` at 1, keep ``rst_core_n`` and
+``rst_reg_n`` high and the other inputs steady, and drive ``clk_core`` and
+``clk_reg`` from the same 25 MHz clock (40 ns period), in phase. After rising
+edge *e*, chain *n* of *L* flops shows on ``scan_out[n]`` the bit that was on
+``scan_in[n]`` at rising edge *e* - *L* + 1, so 457 edges load or unload every
+chain. The scan shift testbench changes ``scan_in`` and strobes ``scan_out`` at
+each falling edge. The shift constraints give the tester 10 ns of each period on
+either side: ``scan_in`` and the other inputs may change up to 10 ns after a
+rising edge, and ``scan_out`` is valid from 30 ns after a rising edge until after
+the next one.
+
+Power
+-----
+
+At the typical corner (1.20 V, 25 C), on the testbench's spread-scene workload at
+120 MHz and 60 MHz, the block draws 91.4 mW, including 0.015 mW of leakage (sign-off
+run of revision A). The activity covers 20.3 us of the run and comes from a
+simulation without cell delays, so glitch power is left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+   * - SRAM macros
+     - 58.23
+   * - Registers
+     - 17.86
+   * - Clock network
+     - 7.98
+   * - Other logic
+     - 7.32
+   * - Total, of which leakage 0.015
+     - 91.38
+
+Fill and density
+----------------
+
+The block's metal fill and the density that the chip must keep over it are given
+here.

@@ -81,3 +81,15 @@ eco-b-views: eco-b-gds
 		cp $(ECO_B_DIR)/almada_tsdf_b.gds $(ECO_B_VIEWS)/almada_tsdf.gds)
 	@grep '^worst slack' $(ECO_B_DIR)/views_slow.log $(ECO_B_DIR)/views_typ.log $(ECO_B_DIR)/views_fast.log
 	python3 scripts/check_views.py --views $(ECO_B_VIEWS) --def $(ECO_B_DIR)/eco_b.def --gds $(ECO_B_DIR)/almada_tsdf_b.gds
+
+# Show that the views check fails on a bad view of each kind in revision B
+.PHONY: eco-b-check-views-bad
+eco-b-check-views-bad: eco-b-views
+	@$(MAKE) --no-print-directory check_views_bad_run VIEWS_DIR=$(ECO_B_VIEWS) VIEWS_DEF=$(ECO_B_DIR)/eco_b.def \
+		VIEWS_BAD_DIR=build/views_work/bad_b
+
+# Timing models of revision B against its flat block
+.PHONY: eco-b-model-compare
+eco-b-model-compare: eco-b-views
+	@$(MAKE) --no-print-directory model_compare_run VIEWS_DIR=$(ECO_B_VIEWS) MODEL_COMPARE_DIR=build/views_work/model_compare_b
+

@@ -5,7 +5,7 @@ FLOW_DIR ?= build/flow
 FLOW_NETLIST ?= $(SYNTH_DIR)/almada_tsdf.v
 SDC_FILES = constraints/almada_tsdf.sdc
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_THREADS=$(THREADS)
+FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_THREADS=$(THREADS) EXTRACT_COMMAND='$(EXTRACT)'
 FLOW_COMMON = flow/settings.tcl flow/flow.mk tools/tools.mk
 
 .PHONY: synth floorplan place route gds views check-views-bad picture final-picture doc-picture clock-report check-floorplan check-floorplan-bad early FORCE
@@ -95,17 +95,53 @@ views: route gds
 	@grep '^worst slack' $(FLOW_DIR)/views_slow.log $(FLOW_DIR)/views_typ.log $(FLOW_DIR)/views_fast.log
 	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(FLOW_DIR)/9_route.def --gds $(FLOW_DIR)/almada_tsdf.gds
 
-# Show that the views check finds a missing view
-# The check runs on a linked copy of the views without the fast timing model.
+# Show that the views check fails on a bad view of each kind
+# Each case is a linked copy of the views in which one file is replaced by a broken copy. The linked
+# file is removed before the copy is written, so that the views themselves are never changed. A
+# case passes when the check fails on its broken file and on no other.
+VIEWS_DEF ?= $(FLOW_DIR)/9_route.def
+VIEWS_BAD_DIR ?= build/views_work/bad
+.PHONY: check_views_bad_run
 check-views-bad: views
-	@rm -rf $(VIEWS_DIR)_bad
-	@cp -al $(VIEWS_DIR) $(VIEWS_DIR)_bad
-	@rm $(VIEWS_DIR)_bad/almada_tsdf_fast.lib
-	@if python3 scripts/check_views.py --views $(VIEWS_DIR)_bad --def $(FLOW_DIR)/9_route.def; then \
-		rm -rf $(VIEWS_DIR)_bad; echo "check-views-bad: the check passed a missing view"; exit 1; \
-	else \
-		rm -rf $(VIEWS_DIR)_bad; echo "check-views-bad: the check failed as it must"; \
-	fi
+	@$(MAKE) --no-print-directory check_views_bad_run
+
+check_views_bad_run:
+	@rm -rf $(VIEWS_BAD_DIR)
+	@mkdir -p $(VIEWS_BAD_DIR)
+	@failed=0; \
+	for kind in missing netlist lef liberty spef sdc shift-sdc gds; do \
+		bad=$(VIEWS_BAD_DIR)/$$kind; \
+		cp -al $(VIEWS_DIR) $$bad; \
+		case $$kind in \
+		missing) file=almada_tsdf_fast.lib; rm $$bad/$$file ;; \
+		netlist) file=almada_tsdf.v; rm $$bad/$$file; \
+			sed '/^ *output pt0_ready;/d' $(VIEWS_DIR)/$$file > $$bad/$$file ;; \
+		lef) file=almada_tsdf.lef; rm $$bad/$$file; \
+			sed '/^ *PIN pt0_valid$$/,/^ *END pt0_valid$$/d' $(VIEWS_DIR)/$$file > $$bad/$$file ;; \
+		liberty) file=almada_tsdf_typ.lib; rm $$bad/$$file; \
+			sed 's/nom_voltage : [0-9.]*/nom_voltage : 0.90/' $(VIEWS_DIR)/$$file > $$bad/$$file ;; \
+		spef) file=almada_tsdf_slow.spef; rm $$bad/$$file; \
+			sed '0,/^\*DESIGN /s/^\*DESIGN .*/*DESIGN "other_block"/' $(VIEWS_DIR)/$$file > $$bad/$$file ;; \
+		sdc) file=almada_tsdf.sdc; rm $$bad/$$file; \
+			sed '/clk_reg/d' $(VIEWS_DIR)/$$file > $$bad/$$file ;; \
+		shift-sdc) file=almada_tsdf_shift.sdc; rm $$bad/$$file; \
+			cp $(VIEWS_DIR)/almada_tsdf.sdc $$bad/$$file ;; \
+		gds) file=almada_tsdf.gds; rm $$bad/$$file; \
+			LC_ALL=C sed 's/almada_tsdf/other_block/g' $(VIEWS_DIR)/$$file > $$bad/$$file ;; \
+		esac; \
+		if python3 scripts/check_views.py --views $$bad --def $(VIEWS_DEF) > $$bad.log 2>&1; then \
+			echo "check-views-bad: $$kind: the check passed a bad $$file"; failed=1; \
+		elif ! grep -q "^check_views: $$file FAIL" $$bad.log; then \
+			echo "check-views-bad: $$kind: the check failed, but not on $$file (log in $$bad.log)"; failed=1; \
+		elif grep "FAIL" $$bad.log | grep -v -q -e "^check_views: $$file FAIL" -e "^check_views: FAIL"; then \
+			echo "check-views-bad: $$kind: the check failed on other views too (log in $$bad.log)"; failed=1; \
+		else \
+			echo "check-views-bad: $$kind: the check failed on $$file alone, as it must:"; \
+			grep "^check_views: $$file FAIL" $$bad.log | head -3; \
+		fi; \
+		rm -rf $$bad; \
+	done; \
+	exit $$failed
 
 # Clock tree report of the routed layout
 # CLOCK_SPEF_DIR can name sign-off's parasitics folder, whose extraction is the one that counts.
@@ -143,3 +179,32 @@ early: place
 	$(SIGNOFF) run signoff/almada_tsdf.toml --early $(FLOW_DIR)/6_place.def --out build/signoff_early
 
 FORCE:
+
+# Timing models against the flat block
+# Each corner times the routed netlist with its parasitics, and the corner's model alone under a
+# wrapper, each in a session of its own and with the constraints that the models were written with.
+MODEL_COMPARE_DIR ?= build/views_work/model_compare
+.PHONY: model-compare model_compare_run
+model-compare: views
+	@$(MAKE) --no-print-directory model_compare_run
+
+model_compare_run:
+	@mkdir -p $(MODEL_COMPARE_DIR)
+	@for corner in slow typ fast; do \
+		for side in flat model; do \
+			echo "model_compare: $$corner corner, $$side, log in $(MODEL_COMPARE_DIR)/$${corner}_$$side.log"; \
+			$(FLOW_ENV) MODEL_VIEWS=$(VIEWS_DIR) MODEL_COMPARE_DIR=$(MODEL_COMPARE_DIR) MODEL_CORNER=$$corner MODEL_SIDE=$$side \
+				$(PNR) scripts/model_compare.tcl > $(MODEL_COMPARE_DIR)/$${corner}_$$side.log 2>&1 \
+				|| { tail -5 $(MODEL_COMPARE_DIR)/$${corner}_$$side.log; exit 1; }; \
+		done; \
+	done
+	python3 scripts/model_compare.py --dir $(MODEL_COMPARE_DIR)
+
+
+# Flow extraction against sign-off's on one routed layout
+# CORRELATION_SPEF_DIR is the parasitics folder of a sign-off run of that layout.
+CORRELATION_DB ?= $(FLOW_DIR)/9_route.odb
+CORRELATION_SPEF_DIR ?= build/signoff/almada_tsdf/parasitics
+CORRELATION_DIR ?= build/correlation/a
+correlation:
+	$(FLOW_ENV) FLOW_THREADS=2 PNR='$(PNR)' scripts/correlation.sh $(CORRELATION_DB) $(CORRELATION_SPEF_DIR) $(CORRELATION_DIR)

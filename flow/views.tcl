@@ -5,7 +5,6 @@ set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build
 set views_database [expr {[info exists ::env(VIEWS_DATABASE)] ? $::env(VIEWS_DATABASE) : "$flow_dir/9_route.odb"}]
 set session $::env(VIEWS_SESSION)
 file mkdir $views_dir
-set rules $platform/rcx_patterns.rules
 puts "views: session $session from $views_database into $views_dir"
 
 # Write the abstract, the netlist and the constraints
@@ -20,7 +19,9 @@ if {$session eq "block"} {
         read_liberty -corner fast $lib
     }
     read_db $views_database
-    extract_parasitics -for_timing -ext_model_file $rules
+
+    # Extract the wires for every corner
+    extract_routed $views_dir/$top {slow fast}
 
     # Read the functional mode after the tree
     set ::env(SIGNOFF_MODE) func
@@ -29,6 +30,19 @@ if {$session eq "block"} {
     set_propagated_clock [all_clocks]
     write_sdc $views_dir/$top.sdc
     puts "views: wrote $views_dir/$top.sdc"
+
+    # Clear the functional mode
+    # A clock that is defined anew keeps the port delays of the old one, and the bounds on the reset
+    # ports name no clock, so both are removed before the shift mode is read over them.
+    delete_clock -all
+    unset_path_exceptions -from [all_inputs]
+
+    # Read the scan shift mode after the tree
+    set ::env(SIGNOFF_MODE) shift
+    read_sdc $sdc_file
+    set_propagated_clock [all_clocks]
+    write_sdc $views_dir/${top}_shift.sdc
+    puts "views: wrote $views_dir/${top}_shift.sdc"
 
     # Write the abstract
     write_abstract_lef $views_dir/$top.lef
@@ -62,13 +76,12 @@ foreach lib $libs {
 }
 read_db $views_database
 
-# Extract the parasitics
-# The platform's rules hold one model, which the flow and sign-off use at every corner, so the three
-# corners' SPEF files come from the same extraction.
-extract_parasitics -ext_model_file $rules
-write_spef $views_dir/${top}_$session.spef
-read_spef $views_dir/${top}_$session.spef
-puts "views: wrote $views_dir/${top}_$session.spef"
+# Read the corner's parasitics
+# The block session extracted the wires, and wrote each corner's SPEF with its capacitance scale.
+if {![file exists $views_dir/${top}_$session.spef]} {
+    error "views: no $views_dir/${top}_$session.spef, which the block session writes"
+}
+load_routed $views_dir/$top $session
 
 # Read the functional mode without driving cells
 set ::env(SIGNOFF_MODE) func

@@ -83,6 +83,7 @@ help:
 	@echo "make eco-b-gds    GDS of the revision B layout"
 	@echo "make eco-b-views  hand-off views of revision B in build/views_b"
 	@echo "make eco-b-equiv  revision B netlist against the patched RTL"
+	@echo "make eco-b-except  write revision B's [frozen] exception list from the ECO's changes"
 	@echo "make eco-b-test   lane unit test on the patched RTL"
 	@echo "make eco-b-synth  synthesis of the patched RTL, the reference netlist of revision B"
 	@echo "make eco-b-count-bad  the change count on a budget of 10, which must fail"

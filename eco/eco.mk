@@ -93,3 +93,21 @@ eco-b-check-views-bad: eco-b-views
 eco-b-model-compare: eco-b-views
 	@$(MAKE) --no-print-directory model_compare_run VIEWS_DIR=$(ECO_B_VIEWS) MODEL_COMPARE_DIR=build/views_work/model_compare_b
 
+
+# Write the [frozen] exception list of revision B from the ECO's change list
+.PHONY: eco-b-except eco-b-except-check eco-b-except-bad
+eco-b-except: eco-b
+	python3 eco/frozen_except.py $(ECO_B_DIR)/changes.txt signoff/almada_tsdf_b.toml --write
+
+# Check that the committed list names exactly the cells that the ECO moved
+eco-b-except-check: eco-b
+	python3 eco/frozen_except.py $(ECO_B_DIR)/changes.txt signoff/almada_tsdf_b.toml
+
+# Show that the check fails on a list that misses a moved cell
+eco-b-except-bad: eco-b
+	@sed '0,/^except = \["[^"]*", /s//except = [/' signoff/almada_tsdf_b.toml > $(ECO_B_DIR)/except_bad.toml
+	@if python3 eco/frozen_except.py $(ECO_B_DIR)/changes.txt $(ECO_B_DIR)/except_bad.toml; then \
+		echo "eco-b-except-bad: the check passed a list without a moved cell"; exit 1; \
+	else \
+		echo "eco-b-except-bad: the check failed as it must"; \
+	fi

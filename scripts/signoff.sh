@@ -49,7 +49,7 @@ step floorplan make check-floorplan THREADS="$THREADS"
 step cycle-match make cycle-match THREADS="$THREADS"
 
 # Build revision B by ECO and sign it off
-step eco-b make eco-b-gds eco-b-views eco-b-equiv eco-b-synth eco-b-test eco-b-count THREADS="$THREADS"
+step eco-b make eco-b-gds eco-b-views eco-b-equiv eco-b-synth eco-b-test eco-b-count eco-b-except-check THREADS="$THREADS"
 step signoff-b signoff_pass signoff/almada_tsdf_b.toml build/signoff/almada_tsdf_b
 
 if [ ${#failures[@]} -gt 0 ]; then

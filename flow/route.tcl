@@ -38,6 +38,12 @@ global_route -allow_congestion -verbose -congestion_iterations $route_congestion
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+# Repair slew on the global routes
+# The SRAM's address pins allow 0.595 ns at the slow corner. With the limits repaired only on
+# placement estimates, the routed wire to one of them came out 0.008 ns over, so slew is repaired
+# again here with a margin.
+repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin

@@ -115,6 +115,7 @@ set hold_setup_margin 0.4
 # gcells that the SRAM corners cut in half. The detailed router finds free tracks there, and it is
 # fast enough that the smaller adjustment costs little time.
 set routing_layer_adjustments {Metal2 0.1 Metal3 0.1 Metal4 0.1 Metal5 0.1}
+set route_slew_margin 10
 set route_congestion_rounds 150
 set channel_mouth_width 60.0
 set antenna_diode sg13g2_antennanp

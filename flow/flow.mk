@@ -208,3 +208,9 @@ CORRELATION_SPEF_DIR ?= build/signoff/almada_tsdf/parasitics
 CORRELATION_DIR ?= build/correlation/a
 correlation:
 	$(FLOW_ENV) FLOW_THREADS=2 PNR='$(PNR)' scripts/correlation.sh $(CORRELATION_DB) $(CORRELATION_SPEF_DIR) $(CORRELATION_DIR)
+
+# Manifest of both revisions' hand-off files
+MANIFEST ?= build/manifest.tsv
+manifest:
+	python3 scripts/manifest.py --revision A $(VIEWS_DIR) $(FLOW_DIR)/9_route.def \
+		--revision B $(ECO_B_VIEWS) $(ECO_B_DIR)/eco_b.def --output $(MANIFEST)

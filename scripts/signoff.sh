@@ -52,6 +52,18 @@ step cycle-match make cycle-match THREADS="$THREADS"
 step eco-b make eco-b-gds eco-b-views eco-b-equiv eco-b-synth eco-b-test eco-b-count eco-b-except-check THREADS="$THREADS"
 step signoff-b signoff_pass signoff/almada_tsdf_b.toml build/signoff/almada_tsdf_b
 
+# Check the hand-off views and the timing models of both revisions
+step views-bad make check-views-bad eco-b-check-views-bad THREADS="$THREADS"
+step model-compare make model-compare eco-b-model-compare THREADS="$THREADS"
+
+# Compare the flow's extraction with sign-off's on both layouts
+step correlation-a make correlation THREADS="$THREADS" CORRELATION_DIR=build/correlation/a
+step correlation-b make correlation THREADS="$THREADS" CORRELATION_DB=build/flow_eco_b/eco_b.odb \
+    CORRELATION_SPEF_DIR=build/signoff/almada_tsdf_b/parasitics CORRELATION_DIR=build/correlation/b
+
+# List the hand-off files
+step manifest make manifest
+
 if [ ${#failures[@]} -gt 0 ]; then
     echo "signoff: failed: ${failures[*]}"
 fi

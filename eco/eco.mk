@@ -4,7 +4,7 @@ ECO_B_DIR ?= build/flow_eco_b
 ECO_B_RTL = $(ECO_B_DIR)/rtl_b
 ECO_B_BUDGET = 400
 
-.PHONY: eco-b-views eco-b-rtl eco-b-synth eco-b-test eco-b eco-b-count eco-b-count-bad eco-b-gds eco-b-equiv eco-b-signoff
+.PHONY: eco-b-density eco-b-views eco-b-rtl eco-b-synth eco-b-test eco-b eco-b-count eco-b-count-bad eco-b-gds eco-b-equiv eco-b-signoff
 
 # Copy the frozen RTL and apply the revision B patch
 # The design description of the copy is written beside it for sign-off.
@@ -51,8 +51,15 @@ eco-b-count-bad:
 
 # GDS of the revision B layout
 eco-b-gds: eco-b
-	$(call content_stage,$(ECO_B_DIR)/gds.stamp,flow/gds.py $(ECO_B_DIR)/eco_b.def,$(ECO_B_DIR)/almada_tsdf_b.gds,\
-		$(GDS_PYTHON) flow/gds.py $(ECO_B_DIR)/eco_b.def $(ECO_B_DIR)/almada_tsdf_b.gds > $(ECO_B_DIR)/gds.log 2>&1)
+	$(call content_stage,$(ECO_B_DIR)/gds.stamp,flow/gds.py $(ECO_B_DIR)/eco_b.def,$(ECO_B_DIR)/almada_tsdf_b_unfilled.gds,\
+		$(GDS_PYTHON) flow/gds.py $(ECO_B_DIR)/eco_b.def $(ECO_B_DIR)/almada_tsdf_b_unfilled.gds > $(ECO_B_DIR)/gds.log 2>&1)
+	$(call content_stage,$(ECO_B_DIR)/fill.stamp,flow/fill.py $(ECO_B_DIR)/almada_tsdf_b_unfilled.gds,$(ECO_B_DIR)/almada_tsdf_b.gds,\
+		$(GDS_PYTHON) flow/fill.py $(ECO_B_DIR)/almada_tsdf_b_unfilled.gds $(ECO_B_DIR)/almada_tsdf_b.gds > $(ECO_B_DIR)/fill.log 2>&1)
+	@grep '^fill: ' $(ECO_B_DIR)/fill.log | tail -8
+
+# Layer density of revision B's filled layout
+eco-b-density: eco-b-gds
+	$(GDS_PYTHON) scripts/density.py $(ECO_B_DIR)/almada_tsdf_b.gds --before $(ECO_B_DIR)/almada_tsdf_b_unfilled.gds
 
 # Prove the revision B netlist equal to the patched RTL
 eco-b-equiv: eco-b eco-b-rtl

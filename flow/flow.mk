@@ -8,7 +8,7 @@ RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_THREADS=$(THREADS) EXTRACT_COMMAND='$(EXTRACT)'
 FLOW_COMMON = flow/settings.tcl flow/flow.mk tools/tools.mk
 
-.PHONY: synth floorplan place route gds views check-views-bad picture final-picture doc-picture clock-report check-floorplan check-floorplan-bad early FORCE
+.PHONY: synth floorplan place route gds density density-bad manifest correlation views check-views-bad picture final-picture doc-picture clock-report check-floorplan check-floorplan-bad early FORCE
 
 # Redo a stage only when the content of its inputs changes
 # The stamp holds the command and the inputs' sha256 sums. It is rewritten only after the stage
@@ -68,11 +68,27 @@ route: place
 		$(FLOW_ENV) $(PNR) flow/route.tcl > $(FLOW_DIR)/9_route.log 2>&1)
 	@grep -E '^(route: (global route overflow|[0-9]+ antenna)|worst slack|tns|Design area)' $(FLOW_DIR)/9_route.log
 
-# GDS of the routed layout
+# GDS of the routed layout, with the block's fill
+# The merged layout is kept unfilled beside the delivered one, for the density report.
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 gds: route
-	$(call content_stage,$(FLOW_DIR)/gds.stamp,flow/gds.py $(FLOW_DIR)/9_route.def,$(FLOW_DIR)/almada_tsdf.gds,\
-		$(GDS_PYTHON) flow/gds.py $(FLOW_DIR)/9_route.def $(FLOW_DIR)/almada_tsdf.gds > $(FLOW_DIR)/gds.log 2>&1)
+	$(call content_stage,$(FLOW_DIR)/gds.stamp,flow/gds.py $(FLOW_DIR)/9_route.def,$(FLOW_DIR)/almada_tsdf_unfilled.gds,\
+		$(GDS_PYTHON) flow/gds.py $(FLOW_DIR)/9_route.def $(FLOW_DIR)/almada_tsdf_unfilled.gds > $(FLOW_DIR)/gds.log 2>&1)
+	$(call content_stage,$(FLOW_DIR)/fill.stamp,flow/fill.py $(FLOW_DIR)/almada_tsdf_unfilled.gds,$(FLOW_DIR)/almada_tsdf.gds,\
+		$(GDS_PYTHON) flow/fill.py $(FLOW_DIR)/almada_tsdf_unfilled.gds $(FLOW_DIR)/almada_tsdf.gds > $(FLOW_DIR)/fill.log 2>&1)
+	@grep '^fill: ' $(FLOW_DIR)/fill.log | tail -8
+
+# Layer density of the filled layout against the kit's limits
+density: gds
+	$(GDS_PYTHON) scripts/density.py $(FLOW_DIR)/almada_tsdf.gds --before $(FLOW_DIR)/almada_tsdf_unfilled.gds
+
+# Show that the density check fails on the unfilled layout
+density-bad: gds
+	@if $(GDS_PYTHON) scripts/density.py $(FLOW_DIR)/almada_tsdf_unfilled.gds > $(FLOW_DIR)/density_bad.log 2>&1; then \
+		echo "density-bad: the check passed the unfilled layout"; exit 1; \
+	else \
+		grep -E '^density: FAIL' $(FLOW_DIR)/density_bad.log; echo "density-bad: the check failed as it must"; \
+	fi
 
 # Hand-off views of the routed layout
 # The abstract, netlist and constraints come from one session, and each corner's timing model and

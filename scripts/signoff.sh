@@ -27,11 +27,13 @@ step() {
     fi
 }
 
-# Run a whole sign-off and demand a pass
+# Run a whole sign-off with the release bars and demand a pass
+# The release bars leave the kit's extra rules out at this size, and the configurations in
+# signoff/*_deck.toml run them with the density rules.
 signoff_pass() {
     local config=$1
     local out=$2
-    signoff run "$config" -j "$THREADS" --out "$out"
+    signoff run "$config" --release -j "$THREADS" --out "$out"
     python3 scripts/verdict.py "$out/report.json" PASS
 }
 
@@ -60,6 +62,9 @@ step model-compare make model-compare eco-b-model-compare THREADS="$THREADS"
 step correlation-a make correlation THREADS="$THREADS" CORRELATION_DIR=build/correlation/a
 step correlation-b make correlation THREADS="$THREADS" CORRELATION_DB=build/flow_eco_b/eco_b.odb \
     CORRELATION_SPEF_DIR=build/signoff/almada_tsdf_b/parasitics CORRELATION_DIR=build/correlation/b
+
+# Measure the layer density of both filled layouts
+step density make density eco-b-density density-bad THREADS="$THREADS"
 
 # List the hand-off files
 step manifest make manifest

@@ -110,4 +110,4 @@ to_ns = "workload_end_ns"
 
 # Decks
 # A whole run checks the kit's extra rules too, and a release leaves them out over 10,000 cells.
-# signoff/almada_tsdf_extra.toml runs them alone, for a drc run of its own.
+# signoff/almada_tsdf_deck.toml runs them alone, with the density rules, for a drc run of its own.

@@ -116,7 +116,7 @@ to_ns = "workload_end_ns"
 
 # Decks
 # A whole run checks the kit's extra rules too, and a release leaves them out over 10,000 cells.
-# signoff/almada_tsdf_b_extra.toml runs them alone, for a drc run of its own.
+# signoff/almada_tsdf_b_deck.toml runs them alone, with the density rules, for a drc run of its own.
 
 # Frozen layout of revision A
 # The ECO rewires spares in place, so ports, pins, outline, clock tree and placement stay, and the

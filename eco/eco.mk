@@ -118,3 +118,9 @@ eco-b-except-bad: eco-b
 	else \
 		echo "eco-b-except-bad: the check failed as it must"; \
 	fi
+
+# Timing of revision B with its metal fill extracted as grounded shapes
+.PHONY: eco-b-fill-timing
+eco-b-fill-timing:
+	@$(MAKE) --no-print-directory fill-timing FILL_TIMING_DEF=$(ECO_B_DIR)/eco_b.def FILL_TIMING_DB=$(ECO_B_DIR)/eco_b.odb \
+		FILL_TIMING_GDS=$(ECO_B_DIR)/almada_tsdf_b.gds FILL_TIMING_DIR=build/fill_timing/b

@@ -11,6 +11,26 @@ read_lef $cell_lef
 read_lef $sram_lef
 read_def $def_file
 
+# Add the metal fill as grounded shapes
+# Sign-off extracts without fill. EXTRACT_FILL names a list of the fill boxes, which are added to a
+# ground net of their own, so that their coupling counts as capacitance to ground. Floating fill
+# couples less, so this bounds the effect of the fill.
+if {[info exists ::env(EXTRACT_FILL)] && $::env(EXTRACT_FILL) ne ""} {
+    set fill_net [odb::dbNet_create [ord::get_db_block] FILL]
+    $fill_net setSpecial
+    $fill_net setSigType GROUND
+    set fill_wire [odb::dbSWire_create $fill_net ROUTED]
+    set source [open $::env(EXTRACT_FILL)]
+    set count 0
+    while {[gets $source line] >= 0} {
+        lassign $line layer x0 y0 x1 y1
+        odb::dbSBox_create $fill_wire [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1 STRIPE
+        incr count
+    }
+    close $source
+    puts "extract: $count fill boxes added as ground"
+}
+
 # Extract with the technology LEF's cut resistances
 foreach {layer ohms} $cut_resistances {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms

@@ -8,7 +8,7 @@ RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_THREADS=$(THREADS) EXTRACT_COMMAND='$(EXTRACT)'
 FLOW_COMMON = flow/settings.tcl flow/flow.mk tools/tools.mk
 
-.PHONY: synth floorplan place route gds density density-bad manifest correlation views check-views-bad picture final-picture doc-picture clock-report check-floorplan check-floorplan-bad early FORCE
+.PHONY: synth floorplan place route gds density density-bad manifest correlation fill-timing views check-views-bad picture final-picture doc-picture clock-report check-floorplan check-floorplan-bad early FORCE
 
 # Redo a stage only when the content of its inputs changes
 # The stamp holds the command and the inputs' sha256 sums. It is rewritten only after the stage
@@ -230,3 +230,21 @@ MANIFEST ?= build/manifest.tsv
 manifest:
 	python3 scripts/manifest.py --revision A $(VIEWS_DIR) $(FLOW_DIR)/9_route.def \
 		--revision B $(ECO_B_VIEWS) $(ECO_B_DIR)/eco_b.def --output $(MANIFEST)
+
+# Timing with the metal fill extracted as grounded shapes
+# Each corner is timed with parasitics that hold the fill, as a bound on what the fill adds.
+FILL_TIMING_DEF ?= $(FLOW_DIR)/9_route.def
+FILL_TIMING_DB ?= $(FLOW_DIR)/9_route.odb
+FILL_TIMING_GDS ?= $(FLOW_DIR)/almada_tsdf.gds
+FILL_TIMING_DIR ?= build/fill_timing/a
+fill-timing:
+	@mkdir -p $(FILL_TIMING_DIR)
+	$(GDS_PYTHON) scripts/fill_rects.py $(FILL_TIMING_GDS) $(FILL_TIMING_DIR)/fill_boxes.txt
+	EXTRACT_DEF=$(FILL_TIMING_DEF) EXTRACT_SPEF=$(FILL_TIMING_DIR)/with_fill EXTRACT_FILL=$(FILL_TIMING_DIR)/fill_boxes.txt \
+		FLOW_THREADS=1 $(EXTRACT) flow/extract.tcl > $(FILL_TIMING_DIR)/extract.log 2>&1
+	@for corner in slow fast; do \
+		$(FLOW_ENV) COMPARE_CORNER=$$corner COMPARE_MODEL=signoff COMPARE_DB=$(FILL_TIMING_DB) \
+			COMPARE_SPEF_DIR=$(FILL_TIMING_DIR) COMPARE_OUT=$(FILL_TIMING_DIR)/$$corner COMPARE_COUNT=20 \
+			$(PNR) scripts/extraction_compare.tcl > $(FILL_TIMING_DIR)/$$corner.log 2>&1 || exit 1; \
+		echo "fill-timing: $$corner corner with fill, $$(grep '^worst slack' $(FILL_TIMING_DIR)/$$corner.log)"; \
+	done

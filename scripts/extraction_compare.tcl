@@ -47,7 +47,7 @@ switch $model {
         extract_routed $out $corner
     }
     signoff {
-        set spef_file [lindex [glob $::env(COMPARE_SPEF_DIR)/[string range $corner 0 2]*.spef] 0]
+        set spef_file [lindex [glob $::env(COMPARE_SPEF_DIR)/*[string range $corner 0 2]*.spef] 0]
         puts "extraction_compare: reading $spef_file"
         read_spef $spef_file
     }

@@ -19,7 +19,7 @@ GDS top cell and its extent.
 
 Views of release 1.0 come from commit XXXXXXX.
 
-.. list-table:: Files of each revision, with revision A's sizes in run 9
+.. list-table:: Files of each revision, with revision A's sizes
    :header-rows: 1
 
    * - View
@@ -27,7 +27,7 @@ Views of release 1.0 come from commit XXXXXXX.
      - Size
    * - GDS, a copy of the routed layout's
      - ``almada_tsdf.gds``
-     - 68 MB
+     - 127 MB
    * - LEF abstract, 2649.12 by 1655.64 um
      - ``almada_tsdf.lef``
      - 0.8 MB
@@ -42,11 +42,11 @@ Views of release 1.0 come from commit XXXXXXX.
      - 1.1 MB
    * - Netlist without fill cells
      - ``almada_tsdf.v``
-     - 6.8 MB
+     - 6.9 MB
    * - SPEF at the slow, typical and fast corners
      - ``almada_tsdf_slow.spef``, ``almada_tsdf_typ.spef``,
        ``almada_tsdf_fast.spef``
-     - 77 MB each
+     - 58 MB each
    * - SDC of the functional mode after the clock tree
      - ``almada_tsdf.sdc``
      - 0.2 MB
@@ -80,11 +80,12 @@ Revisions
 ---------
 
 The two revisions have the same outline, pins and supplies, so you can place
-either one. Their timing models differ by a few picoseconds, except at the
-AXI4-Lite inputs, where revision B has 0.85 ns less setup slack at the slow
-corner because the ECO lengthened the path from the read address to the read data
-register. Software tells them apart by the ID register at offset 0x28, whose bits
-15:8 hold the revision and bits 7:0 the bank count.
+either one. Their timing models differ by 7 ps at most, except at the AXI4-Lite
+inputs, where revision B has 0.845 ns less setup slack at the slow corner. The
+ECO's change of the ID register loads the input buffer of ``s_axi_araddr[7]``,
+which lies on the path from the read address to the read data register. Software
+tells them apart by the ID register at offset 0x28, whose bits 15:8 hold the
+revision and bits 7:0 the bank count.
 
 .. list-table::
    :header-rows: 1
@@ -114,9 +115,10 @@ The Liberty models carry the clock insertion delay of each tree as its
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and the block's port
 budgets count from its registers' mean clock arrival. Balance the chip's tree to
 that insertion, not to the clock pins. The same budgets counted from the clock
-pins make the model show hold misses of up to 1.16 ns at the inputs (slow
-corner), which flat timing of the block does not have (see the run record
-*Timing models against the block*).
+pins make the model show hold misses of up to 1.16 ns at the inputs and setup
+misses of up to 0.12 ns at ``scan_out[7]`` and ``scan_out[8]`` (slow corner), which
+flat timing of the block does not have (see the run record *Timing models against
+the block*).
 
 In scan shift both clock pins are driven in phase at 25 MHz.
 
@@ -165,7 +167,7 @@ block's pins within the other 1.5%.
      - north to south
      - 3.0 um
      - 75.6 um
-     - 35, of which the westmost (x = 54.68 um) is cut into five pieces
+     - 35, of which the westmost (x = 54.68 to 57.68 um) is cut into five pieces
    * - ``VSS``
      - TopMetal1
      - north to south
@@ -193,7 +195,8 @@ The 34 inputs that the block ignores (``pt0_data`` and ``pt1_data`` bits 63:58,
 input drives one gate, that of a buffer, a delay cell or, for ``scan_en``, an
 inverter. ``test_mode`` is the exception, as it drives the select pins of two
 multiplexers directly. The router placed an ``sg13g2_antennanp`` diode on the
-nets of ``test_mode`` and ``clk_core``, and on no other input.
+nets of ``clk_core``, ``test_mode`` and ``s_axi_wdata[2]``, and on no other
+input.
 
 Scan chains
 -----------
@@ -331,5 +334,17 @@ simulation without cell delays, so glitch power is left out.
 Fill and density
 ----------------
 
-The block's metal fill and the density that the chip must keep over it are given
-here.
+The block is delivered filled. Its GDS holds the kit's filler shapes in the top
+cell on Activ, Metal1 to Metal5 and TopMetal1, and every one of those layers
+meets the kit's global and 800 um window density limits over the block on its
+own (run record *Fill and density*). Keep your chip's filler out of the block's
+outline on those layers. GatPoly needs no fill there.
+
+TopMetal2 over the block is yours and empty, so the kit's global TopMetal2
+minimum of 25% (TM2.c) must be met by your own TopMetal2 shapes and fill.
+
+Sign-off timing is that of the routed block without fill, because fill is not in
+its extraction. Extracted with the fill as grounded metal, which bounds its
+effect, revision A keeps +0.323 ns of setup and +0.009 ns of hold slack, and
+revision B misses setup by 0.030 ns at the slow corner. Treat revision B's
+stage B paths as the block's most fill-sensitive paths until that is closed.

@@ -5,6 +5,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-8}
+SIGNOFF_JOBS=${SIGNOFF_JOBS:-7}
 passed=0
 failed=0
 failures=()
@@ -33,26 +34,39 @@ step() {
 signoff_pass() {
     local config=$1
     local out=$2
-    signoff run "$config" --release -j "$THREADS" --out "$out"
+    signoff run "$config" --release -j "$SIGNOFF_JOBS" --out "$out"
     python3 scripts/verdict.py "$out/report.json" PASS
+}
+
+# Run both revisions' sign-off side by side, each on half the cores
+signoff_both() {
+    signoff_pass signoff/almada_tsdf.toml build/signoff/almada_tsdf > build/signoff_all/signoff-a.log 2>&1 &
+    local revision_a=$!
+    signoff_pass signoff/almada_tsdf_b.toml build/signoff/almada_tsdf_b > build/signoff_all/signoff-b.log 2>&1 &
+    local revision_b=$!
+    wait $revision_a
+    local status_a=$?
+    wait $revision_b
+    local status_b=$?
+    grep -h '^SIGNOFF' build/signoff_all/signoff-a.log build/signoff_all/signoff-b.log
+    [ $status_a -eq 0 ] && [ $status_b -eq 0 ]
 }
 
 mkdir -p build/signoff_all
 
-# Build revision A to GDS and its hand-off views
+# Build revision A to GDS and its hand-off views, and revision B by ECO
 step flow make gds views THREADS="$THREADS"
-step signoff-a signoff_pass signoff/almada_tsdf.toml build/signoff/almada_tsdf
+step eco-b make eco-b-gds eco-b-views eco-b-equiv eco-b-synth eco-b-test eco-b-count eco-b-except-check THREADS="$THREADS"
 
-# Run the project's own checks on revision A
+# Sign off both revisions
+step signoff signoff_both
+
+# Run the project's own checks
 step clock-report make clock-report THREADS="$THREADS" CLOCK_SPEF_DIR=build/signoff/almada_tsdf/parasitics
 step scan-shift make scan-shift THREADS="$THREADS"
 step four-state make fourstate
 step floorplan make check-floorplan THREADS="$THREADS"
 step cycle-match make cycle-match THREADS="$THREADS"
-
-# Build revision B by ECO and sign it off
-step eco-b make eco-b-gds eco-b-views eco-b-equiv eco-b-synth eco-b-test eco-b-count eco-b-except-check THREADS="$THREADS"
-step signoff-b signoff_pass signoff/almada_tsdf_b.toml build/signoff/almada_tsdf_b
 
 # Check the hand-off views and the timing models of both revisions
 step views-bad make check-views-bad eco-b-check-views-bad THREADS="$THREADS"

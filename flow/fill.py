@@ -112,16 +112,16 @@ def fillable_regions(layout, top, cells, macros):
     inputs = set()
     regions = {}
     for name, layer, sizes, space, keepouts, keep_cells in FILLS:
-        edge = micrometres(keepouts[0][1], dbu)
         half_space = micrometres(space / 2, dbu)
         reach = micrometres(max(distance for _, distance in keepouts), dbu) + grid
 
-        # Shrink the chip by the same-layer distance, so that a neighbour's wire along the edge is legal,
-        # and each tile by half a filler space, so that filler of neighbouring tiles keeps its space
-        script = [f"var area = (chip.sized({-edge}) & _tile.sized({-half_space})) - macros.sized({edge})"]
+        # Keep the layer's largest distance from the block's edge and from the macros, for the chip's
+        # shapes along the edge and for the SRAM's edge cells, which the kit's stream leaves out.
+        # Shrink each tile by half a filler space, so that filler of neighbouring tiles keeps its space.
+        script = [f"var area = (chip.sized({-reach}) & _tile.sized({-half_space})) - macros.sized({reach})"]
         if keep_cells:
             script.append("area = area - cells")
-        script.append(f"var reach = area.sized({reach})")
+        script.append(f"var near = area.sized({reach})")
 
         # Keep each layer's distance
         # Only shapes near the free area are sized, which matters where cells cover most of a tile.
@@ -135,7 +135,7 @@ def fillable_regions(layout, top, cells, macros):
                 if input_name not in inputs:
                     processor.input(input_name, layout, top.cell_index(), index)
                     inputs.add(input_name)
-                shapes = f"({input_name} & reach)" if keep_cells else input_name
+                shapes = f"({input_name} & near)" if keep_cells else input_name
                 terms.append(f"{shapes}.sized({micrometres(distance, dbu)})" if distance else shapes)
         keepout = " + ".join(terms) if terms else "Region.new"
 

@@ -15,6 +15,13 @@ lie flat in the top cell on the kit's filler datatype:
 * nothing over the SRAMs, and nothing on GatPoly, whose global minimum the cells
   meet alone, or on TopMetal2, which is the chip's.
 
+Each layer keeps its largest keep-out distance (Activ 1.5 um, metal 1.0 um,
+TopMetal1 4.9 um) from the block's edge and from the SRAM outlines (commit
+33c894c). The kit's SRAM layout leaves out its edge, corner and tap cells, so
+fill at the same-layer spacing alone could come too close to shapes that the
+chip's SRAM carries. Runs 21 and 22 were made with the fill before that change,
+which kept 0.42 um there, and the release run with the fill after it.
+
 Filling one revision takes about two minutes and 0.8 GB.
 
 Density
@@ -22,7 +29,9 @@ Density
 
 ``make density`` (``scripts/density.py``) measures each layer over the block and
 in the kit's windows of 800 um at a step of 400 um (24 windows). Revision A,
-layout of commit 0048cd2 (revision B is within 0.1 point on every layer):
+layout of commit 0048cd2 with the fill of commit 33c894c (revision B is within
+0.15 point on every layer, its tightest figure the Metal5 window minimum of
+27.5%):
 
 .. list-table::
    :header-rows: 1
@@ -35,8 +44,8 @@ layout of commit 0048cd2 (revision B is within 0.1 point on every layer):
      - Window limit (%)
    * - Activ
      - 30.93
-     - 37.53
-     - 34.94 to 39.35
+     - 37.31
+     - 34.86 to 39.05
      - 35 to 55
      - 25 to 65
    * - GatPoly
@@ -47,42 +56,44 @@ layout of commit 0048cd2 (revision B is within 0.1 point on every layer):
      -
    * - Metal1
      - 25.83
-     - 49.39
-     - 45.37 to 52.07
+     - 48.92
+     - 44.92 to 51.95
      - 35 to 60
      - 25 to 75
    * - Metal2
      - 16.50
-     - 48.37
-     - 35.99 to 55.62
+     - 48.13
+     - 35.97 to 55.22
      - 35 to 60
      - 25 to 75
    * - Metal3
      - 18.99
-     - 49.27
-     - 36.38 to 56.23
+     - 49.00
+     - 36.33 to 55.81
      - 35 to 60
      - 25 to 75
    * - Metal4
      - 20.20
-     - 53.93
-     - 39.94 to 61.24
+     - 53.68
+     - 39.88 to 60.86
      - 35 to 60
      - 25 to 75
    * - Metal5
      - 9.07
-     - 42.36
-     - 28.10 to 55.24
+     - 42.14
+     - 27.81 to 55.16
      - 35 to 60
      - 25 to 75
    * - TopMetal1
      - 7.60
-     - 32.26
-     - 19.92 to 44.04
+     - 31.77
+     - 19.21 to 43.94
      - 25 to 70
      -
 
-Unfilled, seven of the eight layers miss a limit, and ``make density-bad`` shows
+Activ has the least margin, 2.3 points over its global minimum, because its fill
+can go only on the 9% of the block where no cell stands. Unfilled, seven of the
+eight layers miss a limit, and ``make density-bad`` shows
 the check failing there.
 
 DRC with the density rules
@@ -102,8 +113,9 @@ corrected, the second trial, in 1,633 s, left only::
 TopMetal2 is the chip's layer, so the block draws none and cannot meet its global
 minimum. The density rules are therefore left out of the main sign-off
 configurations, and ``signoff/pending`` lists ``TM2.c`` for the deck
-configurations. The chip meets it with its own TopMetal2. The results of the
-deck runs on the final layouts are in :doc:`drc_deck`.
+configurations. The chip meets it with its own TopMetal2. A third trial with
+the keep-out of commit 33c894c, on the same layout, found ``TM2.c`` alone
+(1,853 s). The deck runs on the final layouts are in :doc:`drc_deck`.
 
 Fill in timing
 --------------
@@ -116,7 +128,9 @@ again with its metal fill added as grounded shapes (``EXTRACT_FILL`` in
 couples less than grounded fill, so the figures are a lower bound on slack.
 
 With the fill, the total net capacitance of revision A rises by 14% (median net
-+10%, 90th percentile +27%).
++10%, 90th percentile +27%). The table is for the fill of runs 21 and 22. With
+the fill of commit 33c894c the bound is +0.323 ns setup and +0.010 ns hold for
+revision A, and -0.031 ns setup and +0.028 ns hold for revision B.
 
 .. list-table::
    :header-rows: 1

@@ -179,6 +179,76 @@ slow corners. Figures from the router's own estimate are marked "flow", those fr
      - 0
      - 875,620 / 876,219
      - :doc:`signoff_pass`
+   * - 17
+     - 10
+     - the kit's extra DRC rules on revision A (layout of commit 2555530, unfilled)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - :doc:`drc_deck`
+   * - 18
+     - 10
+     - flow extraction against sign-off's, same routed layout (commit 2555530)
+     - +0.683 before, +0.642 now (flow); +0.642 (sign-off SPEF)
+     - 0
+     - +0.074 before, +0.023 now (flow)
+     -
+     -
+     -
+     - :doc:`extraction_correlation`
+   * - 19
+     - 10
+     - both revisions rebuilt with sign-off's extraction (commit 65c4745), slack and electrical; then with the slew repair (commit 96acb91)
+     - +0.788 / +0.223 (sign-off)
+     - 0
+     - +0.021 / +0.034
+     - 0
+     -
+     -
+     - :doc:`extraction_correlation`
+   * - 20
+     - 10
+     - fill trials, revision A, deck with density (two runs)
+     -
+     -
+     -
+     -
+     - 172 filler spacing, then 0; TM2.c both
+     -
+     - :doc:`fill_density`
+   * - 21
+     - 10
+     - whole sign-off of both filled revisions with ``--record`` (layouts of commit 0048cd2)
+     - +0.788 / +0.223 (sign-off)
+     - 0
+     - +0.021 / +0.034
+     - 0
+     - 0
+     - 877,585 / 878,542
+     - :doc:`final_signoff`
+   * - 22
+     - 10
+     - the kit's whole deck (extra and density rules) on both filled revisions
+     -
+     -
+     -
+     -
+     - TM2.c only
+     -
+     - :doc:`drc_deck`
+   * - 23
+     - 10
+     - release 1.0: ``make signoff`` from a clean clone of the release commit
+     - RUN23_SETUP (sign-off)
+     - 0
+     - RUN23_HOLD
+     - 0
+     - 0
+     - RUN23_AREA
+     - :doc:`release_1.0`
 
 The cycle match of the restructured RTL against the first release is recorded
 in :doc:`cycle_match`.

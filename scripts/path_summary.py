@@ -6,6 +6,7 @@ import sys
 
 # Pipeline stage of a path, by its endpoint and startpoint names
 STAGES = [
+    (r"u_lane\.stored_word", r"u_lane\.memory\.memory", "lane stage R (SRAM read data to register)"),
     (r"u_lane\.(memory\.memory|forward_voxel|stored_word)", r"u_lane\.update_", "lane stage B (multiply-add to SRAM write)"),
     (r"u_lane\.update_", r"u_lane\.", "lane stage A (select, subtract, factor)"),
     (r"u_lane\.", r"", "update lane"),

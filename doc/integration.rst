@@ -17,7 +17,7 @@ supplies, each Liberty model's pins, arcs and corner, each SPEF file's design,
 ports and nets, both constraint files' clocks, test pins and port delays, and the
 GDS top cell and its extent.
 
-Views of release 1.0 come from commit XXXXXXX.
+Views of release 1.0 come from commit 8842ed5 (tag ``v1.0``).
 
 .. list-table:: Files of each revision, with revision A's sizes
    :header-rows: 1
@@ -311,8 +311,8 @@ Power
 -----
 
 At the typical corner (1.20 V, 25 C), on the testbench's spread-scene workload at
-120 MHz and 60 MHz, the block draws 91.4 mW, including 0.015 mW of leakage (sign-off
-run of revision A). The activity covers 20.3 us of the run and comes from a
+120 MHz and 60 MHz, revision A draws 91.4 mW, including 0.015 mW of leakage, and
+revision B 91.3 mW (sign-off run 21). The activity covers 20.3 us of the run and comes from a
 simulation without cell delays, so glitch power is left out.
 
 .. list-table::
@@ -325,11 +325,11 @@ simulation without cell delays, so glitch power is left out.
    * - Registers
      - 17.86
    * - Clock network
-     - 7.98
+     - 7.99
    * - Other logic
-     - 7.32
+     - 7.34
    * - Total, of which leakage 0.015
-     - 91.38
+     - 91.41
 
 Fill and density
 ----------------

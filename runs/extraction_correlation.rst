@@ -144,8 +144,8 @@ The offsets
 
 The register clock's aim is gone. The tree matches the register clock to the core
 clock on estimated wires, with no aim, and the clock report judges the result on
-the extracted wires. On the rebuilt revision A it lands +0.002 ns (slow),
--0.034 ns (typical) and -0.041 ns (fast) from the core clock at the register file,
+the extracted wires. On revision A of the release (run 23) it lands +0.007 ns (slow),
+-0.030 ns (typical) and -0.038 ns (fast) from the core clock at the register file,
 against the limit of 0.1 ns.
 
 The revision-B ECO now repairs its new paths to the frozen layout's own worst

@@ -242,12 +242,12 @@ slow corners. Figures from the router's own estimate are marked "flow", those fr
    * - 23
      - 10
      - release 1.0: ``make signoff`` from a clean clone of the release commit
-     - RUN23_SETUP (sign-off)
+     - +0.788 / +0.223 (sign-off)
      - 0
-     - RUN23_HOLD
+     - +0.021 / +0.034
      - 0
      - 0
-     - RUN23_AREA
+     - 877,585 / 878,542
      - :doc:`release_1.0`
 
 The cycle match of the restructured RTL against the first release is recorded

@@ -102,3 +102,9 @@ sign-off's SPEF, in ns):
 Before, the flow read revision B's worst 100 setup endpoints up to 0.171 ns
 optimistic. Now its extraction is sign-off's, and the flow's own route and ECO
 reports read +0.788 and +0.227 ns against sign-off's +0.788 and +0.223 ns.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a fresh clone of ``v1.0``, with an empty home folder and
+``THREADS=4``, passed 11 of 11 checks in 3 minutes 54 seconds.

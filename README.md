@@ -22,7 +22,8 @@ Release 1.0 is commit 8842ed5, tagged `v1.0`. Its release run is run 23:
 `make signoff` on a clean clone of that commit with an empty HOME, which built
 both revisions to filled GDS and hand-off views, gave `SIGNOFF PASS` for both with
 the release bars and the record compared, and passed every check of the
-project's own ([runs/release_1.0.rst](runs/release_1.0.rst)). The hand-off files
+project's own ([runs/release_1.0.rst](runs/release_1.0.rst)). CI passed on the
+same commit. The hand-off files
 and their checksums are in [runs/manifest_1.0.tsv](runs/manifest_1.0.tsv), and the
 release notes in [doc/release_notes.rst](doc/release_notes.rst).
 

@@ -135,13 +135,33 @@ if {$sdc_mode eq "func"} {
 
 # Scan chains
 # The tester owns the scan pins in shift mode, with a quarter of its period; in functional mode
-# they carry only the chain ends and an idle input.
+# they carry only the chain ends and an idle input. The layout flow gives chains 0 to 14 the clk_core
+# flops and chain 15 the clk_reg flops, so each chain's pins count from its own clock.
 if {$sdc_mode eq "func"} {
     set scan_budget 4.0
 } else {
     set scan_budget 10.0
 }
-set_input_delay {*}$core_edge -max $scan_budget [get_ports {scan_in[*]}]
-set_input_delay {*}$core_edge -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_edge -max $scan_budget [get_ports {scan_out[*]}]
-set_output_delay {*}$core_edge -min 0.0 [get_ports {scan_out[*]}]
+set register_chain 15
+set core_scan_inputs {}
+set core_scan_outputs {}
+foreach port [get_ports {scan_in[*]}] {
+    if {[get_full_name $port] ne "scan_in\[$register_chain\]"} {
+        lappend core_scan_inputs $port
+    }
+}
+foreach port [get_ports {scan_out[*]}] {
+    if {[get_full_name $port] ne "scan_out\[$register_chain\]"} {
+        lappend core_scan_outputs $port
+    }
+}
+set register_scan_input [get_ports "scan_in\[$register_chain\]"]
+set register_scan_output [get_ports "scan_out\[$register_chain\]"]
+set_input_delay {*}$core_edge -max $scan_budget $core_scan_inputs
+set_input_delay {*}$core_edge -min 0.0 $core_scan_inputs
+set_output_delay {*}$core_edge -max $scan_budget $core_scan_outputs
+set_output_delay {*}$core_edge -min 0.0 $core_scan_outputs
+set_input_delay {*}$register_edge -max $scan_budget $register_scan_input
+set_input_delay {*}$register_edge -min 0.0 $register_scan_input
+set_output_delay {*}$register_edge -max $scan_budget $register_scan_output
+set_output_delay {*}$register_edge -min 0.0 $register_scan_output

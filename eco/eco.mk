@@ -28,11 +28,27 @@ eco-b-test: eco-b-rtl
 	$(call unit_run,$(ECO_B_DIR)/update_lane_b.f,update_lane_tb,$(ECO_B_DIR)/update_lane_b.log)
 
 # Apply the ECO to a copy of the routed layout
+# The ECO runs twice from the frozen layout. The first pass extracts the wires alone; its layout gets
+# the fill that it would ship with (guard lists, GDS and fill as for the delivered layout). The
+# second pass, the delivered one, extracts every state of the layout with that fill as grounded
+# shapes, less any box that its own wires have come too close to, so that its timing aims and
+# repairs count the fill that the layout will get.
+ECO_B_PASS1 = $(ECO_B_DIR)/pass1
+ECO_B_INPUTS = flow/eco_revision_b.tcl flow/extract.tcl flow/spef_corners.py flow/fill_clear.py $(FLOW_COMMON) $(SDC_FILES) $(FLOW_DIR)/9_route.odb
 eco-b: route
-	@mkdir -p $(ECO_B_DIR)
-	$(call content_stage,$(ECO_B_DIR)/eco_b.stamp,flow/eco_revision_b.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_DIR)/9_route.odb,$(ECO_B_DIR)/eco_b.odb,\
-		$(FLOW_ENV) ECO_DIR=$(ECO_B_DIR) $(PNR) flow/eco_revision_b.tcl > $(ECO_B_DIR)/eco_b.log 2>&1)
-	@grep -E '^eco_b: ([0-9]+ (spares|antenna)|round|stage B)|^worst slack|^tns' $(ECO_B_DIR)/eco_b.log
+	@mkdir -p $(ECO_B_PASS1)
+	$(call content_stage,$(ECO_B_PASS1)/eco_b.stamp,$(ECO_B_INPUTS),$(ECO_B_PASS1)/eco_b.odb,\
+		$(FLOW_ENV) ECO_DIR=$(ECO_B_PASS1) $(PNR) flow/eco_revision_b.tcl > $(ECO_B_PASS1)/eco_b.log 2>&1)
+	$(call fill_guard_stage,$(ECO_B_PASS1),$(ECO_B_PASS1)/eco_b.odb,func,$(FILL_GUARD_SETUP_MARGIN))
+	$(call fill_guard_stage,$(ECO_B_PASS1),$(ECO_B_PASS1)/eco_b.odb,shift,none)
+	$(call content_stage,$(ECO_B_PASS1)/gds.stamp,flow/gds.py $(ECO_B_PASS1)/eco_b.def,$(ECO_B_PASS1)/almada_tsdf_b_unfilled.gds,\
+		$(GDS_PYTHON) flow/gds.py $(ECO_B_PASS1)/eco_b.def $(ECO_B_PASS1)/almada_tsdf_b_unfilled.gds > $(ECO_B_PASS1)/gds.log 2>&1)
+	$(call content_stage,$(ECO_B_PASS1)/fill.stamp,flow/fill.py scripts/fill_rects.py $(ECO_B_PASS1)/almada_tsdf_b_unfilled.gds $(ECO_B_PASS1)/fill_guard_func.txt $(ECO_B_PASS1)/fill_guard_shift.txt,$(ECO_B_PASS1)/fill_boxes.txt,\
+		$(GDS_PYTHON) flow/fill.py $(ECO_B_PASS1)/almada_tsdf_b_unfilled.gds $(ECO_B_PASS1)/almada_tsdf_b.gds --guard $(ECO_B_PASS1)/fill_guard_func.txt --guard $(ECO_B_PASS1)/fill_guard_shift.txt > $(ECO_B_PASS1)/fill.log 2>&1 \
+		&& $(GDS_PYTHON) scripts/fill_rects.py $(ECO_B_PASS1)/almada_tsdf_b.gds $(ECO_B_PASS1)/fill_boxes.txt >> $(ECO_B_PASS1)/fill.log 2>&1)
+	$(call content_stage,$(ECO_B_DIR)/eco_b.stamp,$(ECO_B_INPUTS) $(ECO_B_PASS1)/fill_boxes.txt,$(ECO_B_DIR)/eco_b.odb,\
+		$(FLOW_ENV) ECO_DIR=$(ECO_B_DIR) ECO_FILL=$(ECO_B_PASS1)/fill_boxes.txt $(PNR) flow/eco_revision_b.tcl > $(ECO_B_DIR)/eco_b.log 2>&1)
+	@grep -E '^eco_b: ([0-9]+ (spares|antenna)|round|stage B|setup aim)|^worst slack|^tns' $(ECO_B_DIR)/eco_b.log
 	python3 eco/count_changes.py $(FLOW_DIR)/9_route.def $(ECO_B_DIR)/eco_b.def --budget $(ECO_B_BUDGET) \
 		--list $(ECO_B_DIR)/changes.txt
 
@@ -49,13 +65,15 @@ eco-b-count-bad:
 		echo "eco-b-count-bad: the count failed on a budget of 10, as it must"; \
 	fi
 
-# GDS of the revision B layout
+# GDS of the revision B layout, with the fill made around its own wires
 eco-b-gds: eco-b
+	$(call fill_guard_stage,$(ECO_B_DIR),$(ECO_B_DIR)/eco_b.odb,func,$(FILL_GUARD_SETUP_MARGIN))
+	$(call fill_guard_stage,$(ECO_B_DIR),$(ECO_B_DIR)/eco_b.odb,shift,none)
 	$(call content_stage,$(ECO_B_DIR)/gds.stamp,flow/gds.py $(ECO_B_DIR)/eco_b.def,$(ECO_B_DIR)/almada_tsdf_b_unfilled.gds,\
 		$(GDS_PYTHON) flow/gds.py $(ECO_B_DIR)/eco_b.def $(ECO_B_DIR)/almada_tsdf_b_unfilled.gds > $(ECO_B_DIR)/gds.log 2>&1)
-	$(call content_stage,$(ECO_B_DIR)/fill.stamp,flow/fill.py $(ECO_B_DIR)/almada_tsdf_b_unfilled.gds,$(ECO_B_DIR)/almada_tsdf_b.gds,\
-		$(GDS_PYTHON) flow/fill.py $(ECO_B_DIR)/almada_tsdf_b_unfilled.gds $(ECO_B_DIR)/almada_tsdf_b.gds > $(ECO_B_DIR)/fill.log 2>&1)
-	@grep '^fill: ' $(ECO_B_DIR)/fill.log | tail -8
+	$(call content_stage,$(ECO_B_DIR)/fill.stamp,flow/fill.py $(ECO_B_DIR)/almada_tsdf_b_unfilled.gds $(ECO_B_DIR)/fill_guard_func.txt $(ECO_B_DIR)/fill_guard_shift.txt,$(ECO_B_DIR)/almada_tsdf_b.gds,\
+		$(GDS_PYTHON) flow/fill.py $(ECO_B_DIR)/almada_tsdf_b_unfilled.gds $(ECO_B_DIR)/almada_tsdf_b.gds --guard $(ECO_B_DIR)/fill_guard_func.txt --guard $(ECO_B_DIR)/fill_guard_shift.txt > $(ECO_B_DIR)/fill.log 2>&1)
+	@grep '^fill: ' $(ECO_B_DIR)/fill.log | tail -9
 
 # Layer density of revision B's filled layout
 eco-b-density: eco-b-gds
@@ -121,6 +139,6 @@ eco-b-except-bad: eco-b
 
 # Timing of revision B with its metal fill extracted as grounded shapes
 .PHONY: eco-b-fill-timing
-eco-b-fill-timing:
-	@$(MAKE) --no-print-directory fill-timing FILL_TIMING_DEF=$(ECO_B_DIR)/eco_b.def FILL_TIMING_DB=$(ECO_B_DIR)/eco_b.odb \
-		FILL_TIMING_GDS=$(ECO_B_DIR)/almada_tsdf_b.gds FILL_TIMING_DIR=build/fill_timing/b
+eco-b-fill-timing: eco-b-gds
+	@$(MAKE) --no-print-directory fill_timing_run FILL_TIMING_DEF=$(ECO_B_DIR)/eco_b.def \
+		FILL_TIMING_GDS=$(ECO_B_DIR)/almada_tsdf_b.gds FILL_TIMING_DIR=build/fill_timing/b FILL_TIMING_LABEL=B

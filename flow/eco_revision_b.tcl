@@ -2,6 +2,14 @@
 
 source flow/settings.tcl
 set eco_dir [expr {[info exists ::env(ECO_DIR)] ? $::env(ECO_DIR) : "build/flow_eco_b"}]
+
+# Fill that the layout will get
+# ECO_FILL names the fill boxes of the first pass's layout. Every extraction then counts them as
+# grounded shapes, less those that this pass's wires come too close to.
+if {[info exists ::env(ECO_FILL)] && $::env(ECO_FILL) ne ""} {
+    set extract_fill $::env(ECO_FILL)
+    puts "eco_b: extractions count the fill in $extract_fill"
+}
 file mkdir $eco_dir/reports
 read_stage_corners 9_route 1
 set_routing_layers -signal $signal_layers

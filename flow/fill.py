@@ -1,5 +1,6 @@
 # Metal and active fill
 
+import argparse
 import resource
 import sys
 import time
@@ -29,8 +30,31 @@ ACTIV_TO_PWELL_BLOCK = 1.5  # AFil.i
 # Metal1 to Metal5 filler
 METAL_SIZES = [(5.0, 5.0), (5.0, 2.0), (2.0, 5.0), (2.0, 2.0), (1.0, 1.0)]  # MnFil.a2: max width 5, MnFil.a1: min 1
 METAL_SPACE = 0.42  # MnFil.b: filler to filler
-METAL_TO_METAL = 0.42  # MnFil.c: filler to drawn metal of the same layer
 METAL_TO_TRANS = 1.0  # MnFil.d
+
+# Distance of the filler from drawn metal of the same layer
+# The kit's rules allow 0.42 um (MnFil.c). By its extraction rules a neighbour at 0.42 um doubles a
+# wire's fringe capacitance, one at 1.05 um still adds 28% (Metal2) to 39% (Metal5), and one at
+# 2.1 um 4% to 6%. Each layer keeps from the wires the largest distance of the rules' table that
+# leaves its 800 um windows 1.5 points over the kit's minimum of 25%, with the guarded nets' wider
+# keep-outs: Metal2 and Metal5, which carry the least wiring beside the SRAMs, keep 0.735 and
+# 0.525 um, Metal3 0.84 um, Metal4 1.05 um, and Metal1, whose global minimum of 35% binds, 1.08 um
+# (runs/fill_timing.rst, trials).
+METAL_TO_METAL = {
+    "Metal1": 1.08,
+    "Metal2": 0.735,
+    "Metal3": 0.84,
+    "Metal4": 1.05,
+    "Metal5": 0.525,
+}
+
+# Guarded nets
+# The nets of the paths nearest to their slack limits (flow/fill_guard.tcl) keep the filler 2.1 um
+# away on their own layer, where a neighbour adds 4% (Metal2) to 6% (Metal5) to their fringe, and out
+# of their shadow on every other metal layer, since fill above or below a wire adds as much as its
+# neighbours at the closest distance.
+GUARD_SAME_LAYER = 2.1
+GUARD_SHADOW = 0.42
 
 # TopMetal1 filler
 TOP_METAL_SIZES = [(10.0, 10.0), (5.0, 5.0)]  # TM1Fil.a1: max width 10, TM1Fil.a: min width 5
@@ -57,7 +81,7 @@ FILLS = [
 ]
 for name, layer in METALS:
     FILLS.append((name, layer, METAL_SIZES, METAL_SPACE, [
-        ([(layer, 0), (layer, 2)], METAL_TO_METAL),
+        ([(layer, 0), (layer, 2)], METAL_TO_METAL[name]),
         ([TRANS], METAL_TO_TRANS),
         ([(layer, NOFILL_DATATYPE), NO_METAL_FILL], 0.0),
     ], False))
@@ -91,7 +115,32 @@ def outlines(layout, top):
     return cells, macros
 
 
-def fillable_regions(layout, top, cells, macros):
+GUARDED_LAYERS = [name for name, _ in METALS] + ["TopMetal1"]
+
+
+def read_guards(files, dbu):
+    """Return the wire shapes of the guarded nets, a region for each metal layer."""
+    guards = {name: db.Region() for name in GUARDED_LAYERS}
+    nets = set()
+    for path in files:
+        with open(path) as stream:
+            header = stream.readline().split()
+            if header[:1] != ["units"] or abs(1.0 / int(header[1]) - dbu) > 1e-12:
+                sys.exit(f"fill: {path} does not start with the layout's units ({1.0 / dbu:.0f} a micrometre)")
+            for number, line in enumerate(stream, 2):
+                fields = line.split()
+                if fields[:1] == ["net"] and len(fields) == 2:
+                    nets.add(fields[1])
+                elif len(fields) == 5 and fields[0] in guards:
+                    guards[fields[0]].insert(db.Box(*(int(value) for value in fields[1:])))
+                else:
+                    sys.exit(f"fill: {path}:{number}: cannot read '{line.strip()}'")
+    for region in guards.values():
+        region.merge()
+    return guards, nets
+
+
+def fillable_regions(layout, top, cells, macros, guards):
     """Return, for each layer, where filler may go, clipped to tiles that keep half a space apart."""
     dbu = layout.dbu
     chip = top.bbox()
@@ -100,10 +149,12 @@ def fillable_regions(layout, top, cells, macros):
     processor.tile_size(TILE, TILE)
     processor.frame = chip.to_dtype(dbu)
     processor.dbu = dbu
-    border = max(distance for fill in FILLS for _, distance in fill[4]) + 1.0
+    border = max(GUARD_SAME_LAYER, max(distance for fill in FILLS for _, distance in fill[4])) + 1.0
     processor.tile_border(border, border)
     processor.input("cells", cells)
     processor.input("macros", macros)
+    for name, region in guards.items():
+        processor.input(f"guard_{name}", region)
     chip_region = db.Region(chip)
     processor.var("chip", chip_region)
     grid = micrometres(GRID, dbu)
@@ -137,6 +188,13 @@ def fillable_regions(layout, top, cells, macros):
                     inputs.add(input_name)
                 shapes = f"({input_name} & near)" if keep_cells else input_name
                 terms.append(f"{shapes}.sized({micrometres(distance, dbu)})" if distance else shapes)
+        # Keep clear of the guarded nets: wider on their own layer, and out of their shadow on the others
+        if name in guards:
+            for other in GUARDED_LAYERS:
+                if guards[other].is_empty():
+                    continue
+                distance = GUARD_SAME_LAYER if other == name else GUARD_SHADOW
+                terms.append(f"guard_{other}.sized({micrometres(distance, dbu)})")
         keepout = " + ".join(terms) if terms else "Region.new"
 
         # Snap the region inside itself, which puts the filler on the grid
@@ -181,7 +239,13 @@ def place_filler(dbu, region, sizes, space):
 
 
 def main():
-    source, target = sys.argv[1:3]
+    parser = argparse.ArgumentParser(description="Add the block's metal and active fill to its GDS")
+    parser.add_argument("source", help="unfilled GDS")
+    parser.add_argument("target", help="filled GDS to write")
+    parser.add_argument("--guard", action="append", default=[],
+                        help="wire shapes of nets to keep clear of, from flow/fill_guard.tcl (repeatable)")
+    arguments = parser.parse_args()
+    source, target = arguments.source, arguments.target
     start = time.time()
     print(f"fill: reading {source}")
     layout = db.Layout()
@@ -190,13 +254,16 @@ def main():
     if top is None or len(layout.top_cells()) != 1:
         sys.exit(f"fill: {source} must have the single top cell {TOP}")
     dbu = layout.dbu
+    guards, nets = read_guards(arguments.guard, dbu)
+    print(f"fill: {len(nets)} guarded nets, "
+          + ", ".join(f"{name} {guards[name].area() * dbu * dbu:.0f} um2" for name in GUARDED_LAYERS))
 
     # Collect the cell and macro outlines
     cells, macros = outlines(layout, top)
     print(f"fill: {cells.count()} cell outlines, {macros.count()} macro outlines")
 
     # Find where each layer may take filler
-    regions = fillable_regions(layout, top, cells, macros)
+    regions = fillable_regions(layout, top, cells, macros, guards)
     print(f"fill: fill regions found in {time.time() - start:.0f} s")
 
     # Place the filler flat in the top cell
@@ -215,7 +282,9 @@ def main():
               f"{time.time() - step:.0f} s")
 
     # Write the filled layout
+    # Without the write time in the library and structure headers, a rebuild gives the same bytes.
     save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
     save.select_cell(top.cell_index())
     layout.write(target, save)
     memory = resource.getrusage(resource.RUSAGE_SELF).ru_maxrss / 1024

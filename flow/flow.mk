@@ -8,7 +8,7 @@ RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_THREADS=$(THREADS) EXTRACT_COMMAND='$(EXTRACT)'
 FLOW_COMMON = flow/settings.tcl flow/flow.mk tools/tools.mk
 
-.PHONY: synth floorplan place route gds density density-bad manifest correlation fill-timing views check-views-bad picture final-picture doc-picture clock-report check-floorplan check-floorplan-bad early FORCE
+.PHONY: synth floorplan place route gds fill-timing density density-bad manifest correlation fill-timing views check-views-bad picture final-picture doc-picture clock-report check-floorplan check-floorplan-bad early FORCE
 
 # Redo a stage only when the content of its inputs changes
 # The stamp holds the command and the inputs' sha256 sums. It is rewritten only after the stage
@@ -68,15 +68,31 @@ route: place
 		$(FLOW_ENV) $(PNR) flow/route.tcl > $(FLOW_DIR)/9_route.log 2>&1)
 	@grep -E '^(route: (global route overflow|[0-9]+ antenna)|worst slack|tns|Design area)' $(FLOW_DIR)/9_route.log
 
+# Nets that the fill keeps clear of
+# Each mode lists the nets of the paths within FILL_GUARD_SETUP_MARGIN of the worst setup slack and
+# FILL_GUARD_HOLD_MARGIN of the worst hold slack; scan shift lists hold paths only.
+FILL_GUARD_SETUP_MARGIN = 0.75
+FILL_GUARD_HOLD_MARGIN = 0.05
+FILL_GUARD_INPUTS = flow/fill_guard.tcl flow/extract.tcl flow/spef_corners.py $(FLOW_COMMON) $(SDC_FILES)
+
+# $(1) folder, $(2) routed database, $(3) mode, $(4) setup margin
+define fill_guard_stage
+	$(call content_stage,$(1)/fill_guard_$(3).stamp,$(FILL_GUARD_INPUTS) $(2),$(1)/fill_guard_$(3).txt,\
+		$(FLOW_ENV) GUARD_DB=$(2) GUARD_MODE=$(3) GUARD_OUT=$(1)/fill_guard_$(3).txt GUARD_SETUP_MARGIN=$(4) GUARD_HOLD_MARGIN=$(FILL_GUARD_HOLD_MARGIN) $(PNR) flow/fill_guard.tcl > $(1)/fill_guard_$(3).log 2>&1)
+	@grep -h '^fill_guard: $(3): [0-9]' $(1)/fill_guard_$(3).log
+endef
+
 # GDS of the routed layout, with the block's fill
 # The merged layout is kept unfilled beside the delivered one, for the density report.
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 gds: route
+	$(call fill_guard_stage,$(FLOW_DIR),$(FLOW_DIR)/9_route.odb,func,$(FILL_GUARD_SETUP_MARGIN))
+	$(call fill_guard_stage,$(FLOW_DIR),$(FLOW_DIR)/9_route.odb,shift,none)
 	$(call content_stage,$(FLOW_DIR)/gds.stamp,flow/gds.py $(FLOW_DIR)/9_route.def,$(FLOW_DIR)/almada_tsdf_unfilled.gds,\
 		$(GDS_PYTHON) flow/gds.py $(FLOW_DIR)/9_route.def $(FLOW_DIR)/almada_tsdf_unfilled.gds > $(FLOW_DIR)/gds.log 2>&1)
-	$(call content_stage,$(FLOW_DIR)/fill.stamp,flow/fill.py $(FLOW_DIR)/almada_tsdf_unfilled.gds,$(FLOW_DIR)/almada_tsdf.gds,\
-		$(GDS_PYTHON) flow/fill.py $(FLOW_DIR)/almada_tsdf_unfilled.gds $(FLOW_DIR)/almada_tsdf.gds > $(FLOW_DIR)/fill.log 2>&1)
-	@grep '^fill: ' $(FLOW_DIR)/fill.log | tail -8
+	$(call content_stage,$(FLOW_DIR)/fill.stamp,flow/fill.py $(FLOW_DIR)/almada_tsdf_unfilled.gds $(FLOW_DIR)/fill_guard_func.txt $(FLOW_DIR)/fill_guard_shift.txt,$(FLOW_DIR)/almada_tsdf.gds,\
+		$(GDS_PYTHON) flow/fill.py $(FLOW_DIR)/almada_tsdf_unfilled.gds $(FLOW_DIR)/almada_tsdf.gds --guard $(FLOW_DIR)/fill_guard_func.txt --guard $(FLOW_DIR)/fill_guard_shift.txt > $(FLOW_DIR)/fill.log 2>&1)
+	@grep '^fill: ' $(FLOW_DIR)/fill.log | tail -9
 
 # Layer density of the filled layout against the kit's limits
 density: gds
@@ -226,25 +242,94 @@ correlation:
 	$(FLOW_ENV) FLOW_THREADS=2 PNR='$(PNR)' scripts/correlation.sh $(CORRELATION_DB) $(CORRELATION_SPEF_DIR) $(CORRELATION_DIR)
 
 # Manifest of both revisions' hand-off files
+# make manifest-compare compares it with the committed manifest of the release, RELEASE_MANIFEST.
 MANIFEST ?= build/manifest.tsv
+RELEASE_MANIFEST ?= runs/manifest_1.1.tsv
+MANIFEST_ARGS = --revision A $(VIEWS_DIR) $(FLOW_DIR)/9_route.def --revision B $(ECO_B_VIEWS) $(ECO_B_DIR)/eco_b.def
+.PHONY: manifest-compare manifest-compare-bad
 manifest:
-	python3 scripts/manifest.py --revision A $(VIEWS_DIR) $(FLOW_DIR)/9_route.def \
-		--revision B $(ECO_B_VIEWS) $(ECO_B_DIR)/eco_b.def --output $(MANIFEST)
+	python3 scripts/manifest.py $(MANIFEST_ARGS) --output $(MANIFEST)
+
+manifest-compare:
+	python3 scripts/manifest.py $(MANIFEST_ARGS) --output $(MANIFEST) --compare $(RELEASE_MANIFEST)
+
+# Show that the comparison fails on a manifest in which one checksum differs
+manifest-compare-bad:
+	@mkdir -p build/manifest_bad
+	@awk -F '\t' 'BEGIN { OFS = "\t" } $$2 == "almada_tsdf.gds" && !done { $$4 = (substr($$4, 1, 1) == "0" ? "1" : "0") substr($$4, 2); done = 1 } { print }' \
+		$(RELEASE_MANIFEST) > build/manifest_bad/manifest.tsv
+	@if python3 scripts/manifest.py $(MANIFEST_ARGS) --output build/manifest_bad/built.tsv \
+		--compare build/manifest_bad/manifest.tsv > build/manifest_bad/compare.log 2>&1; then \
+		echo "manifest-compare-bad: the comparison passed a changed checksum"; exit 1; \
+	elif grep -q '^manifest: revision A almada_tsdf.gds differs' build/manifest_bad/compare.log; then \
+		echo "manifest-compare-bad: the comparison failed on the changed GDS checksum, as it must"; \
+	else \
+		echo "manifest-compare-bad: the comparison failed, but not on the changed checksum"; exit 1; \
+	fi
 
 # Timing with the metal fill extracted as grounded shapes
-# Each corner is timed with parasitics that hold the fill, as a bound on what the fill adds.
+# Sign-off's extraction leaves fill out (runs/fill_extraction.rst). The delivered GDS's metal fill
+# is extracted as grounded shapes with the routed layout, which bounds what floating fill adds, and
+# each mode is timed at the slow and fast corners with sign-off's timer, a session each. The step
+# fails on any negative slack, or on a session that gives no figure.
 FILL_TIMING_DEF ?= $(FLOW_DIR)/9_route.def
-FILL_TIMING_DB ?= $(FLOW_DIR)/9_route.odb
 FILL_TIMING_GDS ?= $(FLOW_DIR)/almada_tsdf.gds
 FILL_TIMING_DIR ?= build/fill_timing/a
-fill-timing:
+FILL_TIMING_LABEL ?= A
+.PHONY: fill_timing_run fill-timing-bad
+fill-timing: gds
+	@$(MAKE) --no-print-directory fill_timing_run
+
+fill_timing_run:
+	@rm -rf $(FILL_TIMING_DIR)
 	@mkdir -p $(FILL_TIMING_DIR)
 	$(GDS_PYTHON) scripts/fill_rects.py $(FILL_TIMING_GDS) $(FILL_TIMING_DIR)/fill_boxes.txt
 	EXTRACT_DEF=$(FILL_TIMING_DEF) EXTRACT_SPEF=$(FILL_TIMING_DIR)/with_fill EXTRACT_FILL=$(FILL_TIMING_DIR)/fill_boxes.txt \
 		FLOW_THREADS=1 $(EXTRACT) flow/extract.tcl > $(FILL_TIMING_DIR)/extract.log 2>&1
-	@for corner in slow fast; do \
-		$(FLOW_ENV) COMPARE_CORNER=$$corner COMPARE_MODEL=signoff COMPARE_DB=$(FILL_TIMING_DB) \
-			COMPARE_SPEF_DIR=$(FILL_TIMING_DIR) COMPARE_OUT=$(FILL_TIMING_DIR)/$$corner COMPARE_COUNT=20 \
-			$(PNR) scripts/extraction_compare.tcl > $(FILL_TIMING_DIR)/$$corner.log 2>&1 || exit 1; \
-		echo "fill-timing: $$corner corner with fill, $$(grep '^worst slack' $(FILL_TIMING_DIR)/$$corner.log)"; \
-	done
+	@for mode in func shift; do \
+		for corner in slow fast; do \
+			FILL_TIMING_DEF=$(FILL_TIMING_DEF) FILL_TIMING_SPEF=$(FILL_TIMING_DIR)/with_fill_$$corner.spef \
+				FILL_TIMING_MODE=$$mode FILL_TIMING_CORNER=$$corner FILL_TIMING_OUT=$(FILL_TIMING_DIR)/$${mode}_$$corner \
+				$(EXTRACT) scripts/fill_timing.tcl > $(FILL_TIMING_DIR)/$${mode}_$$corner.log 2>&1 & \
+		done; \
+	done; wait
+	python3 scripts/fill_timing.py --label $(FILL_TIMING_LABEL) $(FILL_TIMING_DIR)
+
+# Show that the fill timing check fails on a layout that misses
+# The logs are those of revision B of release 1.0 with the fill of that release, which missed setup
+# by 0.028 ns; a second case lacks one session's log.
+FILL_TIMING_BAD_DIR ?= build/fill_timing_bad
+fill-timing-bad:
+	@rm -rf $(FILL_TIMING_BAD_DIR)
+	@mkdir -p $(FILL_TIMING_BAD_DIR)
+	@cp -r tests/cases/fill_timing_b_1.0 $(FILL_TIMING_BAD_DIR)/missing
+	@rm $(FILL_TIMING_BAD_DIR)/missing/shift_fast.log
+	@failed=0; \
+	if python3 scripts/fill_timing.py --label B-1.0 tests/cases/fill_timing_b_1.0 > $(FILL_TIMING_BAD_DIR)/miss.log 2>&1; then \
+		echo "fill-timing-bad: the check passed a setup miss"; failed=1; \
+	elif grep -q '^fill_timing: B-1.0 FAIL func mode, setup at the slow corner: -0.028 ns' $(FILL_TIMING_BAD_DIR)/miss.log; then \
+		echo "fill-timing-bad: the check failed on the setup miss, as it must"; \
+	else \
+		echo "fill-timing-bad: the check failed, but not on the setup miss"; failed=1; \
+	fi; \
+	if python3 scripts/fill_timing.py --label missing $(FILL_TIMING_BAD_DIR)/missing > $(FILL_TIMING_BAD_DIR)/missing.log 2>&1; then \
+		echo "fill-timing-bad: the check passed without a log"; failed=1; \
+	elif grep -q '^fill_timing: missing FAIL no log' $(FILL_TIMING_BAD_DIR)/missing.log; then \
+		echo "fill-timing-bad: the check failed on the missing log, as it must"; \
+	else \
+		echo "fill-timing-bad: the check failed, but not on the missing log"; failed=1; \
+	fi; \
+	exit $$failed
+
+# Show that the deck's verdict fails when TM2.c is not among the listed failures
+# It reads the report of a finished deck run of revision A (scripts/signoff.sh).
+DECK_REPORT ?= build/signoff_deck/a/report.json
+.PHONY: deck-verdict-bad
+deck-verdict-bad:
+	@if python3 scripts/deck_verdict.py $(DECK_REPORT) > build/deck_verdict_bad.log 2>&1; then \
+		echo "deck-verdict-bad: the verdict passed TM2.c without its listing"; exit 1; \
+	elif grep -q '^deck_verdict: FAIL rule/TM2.c fail' build/deck_verdict_bad.log; then \
+		echo "deck-verdict-bad: the verdict failed on TM2.c, as it must"; \
+	else \
+		echo "deck-verdict-bad: the verdict failed, but not on TM2.c"; exit 1; \
+	fi

@@ -81,8 +81,9 @@ def main():
         sys.exit(f"gds: {vias} vias in the top cell, {len(hollow)} via cells without shapes {', '.join(hollow[:5])}")
     print(f"gds: {vias} vias of {len(via_cells)} kinds in the top cell")
 
-    # Write the top cell and what it calls
+    # Write the top cell and what it calls, without the write time, so that a rebuild gives the same bytes
     save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
     save.select_cell(top.cell_index())
     layout.write(gds_file, save)
     print(f"gds: wrote {gds_file}")

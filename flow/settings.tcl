@@ -139,12 +139,47 @@ set corner_cap_scales {slow 1.12 typ 1.0 fast 0.88}
 
 # Extract a routed layout and load each corner's parasitics
 # The layout in memory is written as a DEF, which the extractor reads in a session of its own.
+# ::extract_fill may name a list of fill boxes, which are then extracted as grounded shapes, less any
+# that the layout's wires have come too close to; ::extract_plain_unit = 1 writes the corners' values
+# under a unit of 1 PF.
+set extract_fill ""
+set extract_plain_unit 0
 proc extract_routed {spef_prefix {corners {slow fast}}} {
     write_def ${spef_prefix}_extract.def
+    set fill_env {}
+    if {$::extract_fill ne ""} {
+        write_wire_shapes ${spef_prefix}_wires.txt
+        exec python3 flow/fill_clear.py $::extract_fill ${spef_prefix}_wires.txt ${spef_prefix}_fill.txt \
+            > ${spef_prefix}_fill.log 2>@1
+        file delete ${spef_prefix}_wires.txt
+        set fill_env [list EXTRACT_FILL=${spef_prefix}_fill.txt]
+    }
     exec env EXTRACT_DEF=${spef_prefix}_extract.def EXTRACT_SPEF=$spef_prefix FLOW_THREADS=1 \
+        EXTRACT_PLAIN_UNIT=$::extract_plain_unit {*}$fill_env \
         {*}$::env(EXTRACT_COMMAND) flow/extract.tcl > ${spef_prefix}_extract.log 2>@1
     file delete ${spef_prefix}_extract.def
     load_routed $spef_prefix $corners
+}
+
+# Write the wire shapes of the signal nets, one "LAYER x0 y0 x1 y1" line each, in database units
+proc write_wire_shapes {file} {
+    set block [ord::get_db_block]
+    set stream [open $file w]
+    puts $stream "units [$block getDbUnitsPerMicron]"
+    set shape [odb::dbShape]
+    set itr [odb::dbWireShapeItr]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        $itr begin [$net getWire]
+        while {[$itr next $shape]} {
+            if {![$shape isVia]} {
+                puts $stream "[[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+            }
+        }
+    }
+    close $stream
 }
 
 # Load each corner's parasitics of an earlier extraction

@@ -21,6 +21,8 @@ if {$session eq "block"} {
     read_db $views_database
 
     # Extract the wires for every corner
+    # The views' SPEF files carry each corner's scaled capacitances under a unit of 1 PF.
+    set extract_plain_unit 1
     extract_routed $views_dir/$top {slow fast}
 
     # Read the functional mode after the tree
@@ -77,7 +79,7 @@ foreach lib $libs {
 read_db $views_database
 
 # Read the corner's parasitics
-# The block session extracted the wires, and wrote each corner's SPEF with its capacitance scale.
+# The block session extracted the wires, and wrote each corner's SPEF with its capacitances scaled.
 if {![file exists $views_dir/${top}_$session.spef]} {
     error "views: no $views_dir/${top}_$session.spef, which the block session writes"
 }

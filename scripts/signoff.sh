@@ -52,14 +52,44 @@ signoff_both() {
     [ $status_a -eq 0 ] && [ $status_b -eq 0 ]
 }
 
-mkdir -p build/signoff_all
+# Run the kit's whole deck (main, extra and density rules) on both delivered GDS files
+# Each runs in the background, beside the other steps, with its own --out. Only TM2.c, the chip's
+# TopMetal2 density, may fail, as signoff/pending lists it for these configurations.
+deck_pids=()
+deck_start() {
+    local revision
+    for revision in a b; do
+        local config=signoff/almada_tsdf_deck.toml
+        [ "$revision" = b ] && config=signoff/almada_tsdf_b_deck.toml
+        (
+            signoff run "$config" --only drc --out "build/signoff_deck/$revision"
+            python3 scripts/deck_verdict.py "build/signoff_deck/$revision/report.json" rule/TM2.c
+        ) > "build/signoff_all/deck-$revision.log" 2>&1 &
+        deck_pids+=($!)
+        echo "signoff: deck-$revision: started, log in build/signoff_all/deck-$revision.log"
+    done
+}
+deck_wait() {
+    local status=0 pid
+    for pid in "${deck_pids[@]}"; do
+        wait "$pid" || status=1
+    done
+    grep -h '^SIGNOFF\|^deck_verdict: \(PASS\|FAIL\)' build/signoff_all/deck-a.log build/signoff_all/deck-b.log
+    [ ${#deck_pids[@]} -eq 2 ] && [ $status -eq 0 ]
+}
+
+mkdir -p build/signoff_all build/signoff_deck
 
 # Build revision A to GDS and its hand-off views, and revision B by ECO
 step flow make gds views THREADS="$THREADS"
 step eco-b make eco-b-gds eco-b-views eco-b-equiv eco-b-synth eco-b-test eco-b-count eco-b-except-check THREADS="$THREADS"
 
-# Sign off both revisions
+# Start the whole deck on both delivered GDS files, and sign off both revisions beside it
+deck_start
 step signoff signoff_both
+
+# Time both revisions with the fill that their GDS carries, and show the check failing on a miss
+step fill-timing make fill-timing eco-b-fill-timing fill-timing-bad THREADS="$THREADS"
 
 # Run the project's own checks
 step clock-report make clock-report THREADS="$THREADS" CLOCK_SPEF_DIR=build/signoff/almada_tsdf/parasitics
@@ -80,8 +110,12 @@ step correlation-b make correlation THREADS="$THREADS" CORRELATION_DB=build/flow
 # Measure the layer density of both filled layouts
 step density make density eco-b-density density-bad THREADS="$THREADS"
 
-# List the hand-off files
-step manifest make manifest
+# List the hand-off files and compare them with the committed manifest of the release
+step manifest make manifest-compare manifest-compare-bad
+
+# The whole deck on both revisions
+step deck deck_wait
+step deck-bad make deck-verdict-bad
 
 if [ ${#failures[@]} -gt 0 ]; then
     echo "signoff: failed: ${failures[*]}"

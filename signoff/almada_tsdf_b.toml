@@ -128,26 +128,27 @@ to_ns = "workload_end_ns"
 start = "$flow/9_route.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["TopMetal1", "TopVia1"]
-except = ["_34751_", "_34829_", "_34906_", "_35497_", "_35502_", "_35656_", "_35661_", "_36199_",
-          "_36289_", "_36523_", "_36533_", "_36773_", "_38331_", "_39315_", "_39346_", "_40146_",
-          "_40193_", "_40201_", "_40877_", "_40882_", "_41834_", "_41845_", "_41857_", "_41863_",
-          "_41866_", "_41924_", "_41954_", "_42067_", "_42083_", "_42406_", "_42415_", "_42473_",
-          "_42603_", "_42871_", "_42883_", "_42900_", "_42942_", "_43046_", "_43302_", "_43304_",
-          "_43305_", "_43392_", "_44574_", "_44959_", "_45298_", "_45406_", "_45848_", "_46018_",
-          "_46074_", "_48180_", "_48601_", "_48623_", "_48637_", "_48638_", "_48652_", "_48653_",
-          "_48723_", "_48727_", "_48841_", "_49329_", "_49422_", "_50470_", "_51231_", "_51234_",
-          "_51243_", "_51256_", "_51325_", "_51415_", "_51510_", "_51514_", "_51515_", "_51595_",
-          "_51632_", "_51635_", "_51811_", "_52677_", "_52705_", "_59784_",
+except = ["_34829_", "_35497_", "_35661_", "_35751_", "_36184_", "_36199_", "_36289_", "_36523_",
+          "_36533_", "_36773_", "_38257_", "_38331_", "_38897_", "_39309_", "_39346_", "_39560_",
+          "_39818_", "_40146_", "_40201_", "_40877_", "_40882_", "_41647_", "_41864_", "_41866_",
+          "_41954_", "_42067_", "_42415_", "_42473_", "_42603_", "_42883_", "_42900_", "_42942_",
+          "_43046_", "_43048_", "_43071_", "_43304_", "_43305_", "_43380_", "_43392_", "_44702_",
+          "_44959_", "_45298_", "_45406_", "_45848_", "_46018_", "_46074_", "_46753_", "_46920_",
+          "_47145_", "_47387_", "_47500_", "_47527_", "_47845_", "_48180_", "_48579_", "_48615_",
+          "_48623_", "_48637_", "_48652_", "_48653_", "_48699_", "_49329_", "_49422_", "_50470_",
+          "_51231_", "_51234_", "_51237_", "_51243_", "_51248_", "_51256_", "_51278_", "_51304_",
+          "_51320_", "_51325_", "_51514_", "_51606_", "_51609_", "_51632_", "_51635_", "_51701_",
+          "_51863_", "_52324_", "_52340_", "_52677_", "_52705_", "_59784_",
           'bank\[0\].u_lane.spare_nor2b_1_0', 'bank\[0\].u_lane.spare_or2_1_0',
           'bank\[0\].u_lane.spare_tie_6', 'bank\[3\].u_lane.spare_or2_1_0',
-          'bank\[6\].u_lane.spare_or2_1_0', "fanout11311", "fanout13844", "fanout13856",
-          "fanout13871", "fanout13877", "fanout13909", "fanout13910", "load_slew11999",
-          "rebuffer12110", "rebuffer3044", "rebuffer3049", "rebuffer3225", "rebuffer3298",
-          "rebuffer3319", "rebuffer3332", "rebuffer5183", "rebuffer5195", "rebuffer5471",
-          "rebuffer5598", "rebuffer5602", "rebuffer5605", "rebuffer5648", "rebuffer6406",
-          "rebuffer6411", "rebuffer6430", "rebuffer6437", "rebuffer6438", "rebuffer6440",
-          "rebuffer6540", "rebuffer6614", "rebuffer6697", "rebuffer8022", "rebuffer8758",
-          "rebuffer8822", "rebuffer8959", "rebuffer8961", "rebuffer8963"]
+          'bank\[6\].u_lane.spare_or2_1_0', "fanout11311", "fanout13827", "fanout13903",
+          "hold13512", "load_slew11999", "rebuffer12110", "rebuffer3032", "rebuffer3044",
+          "rebuffer3046", "rebuffer3088", "rebuffer3225", "rebuffer3298", "rebuffer5195",
+          "rebuffer5220", "rebuffer5471", "rebuffer5478", "rebuffer5595", "rebuffer5601",
+          "rebuffer5607", "rebuffer5648", "rebuffer6411", "rebuffer6421", "rebuffer6430",
+          "rebuffer6433", "rebuffer6434", "rebuffer6436", "rebuffer6437", "rebuffer6438",
+          "rebuffer6440", "rebuffer6540", "rebuffer6614", "rebuffer6616", "rebuffer7957",
+          "rebuffer8008", "rebuffer8782", "rebuffer8822", "rebuffer8959", "rebuffer8961"]
 reason = "revision B is a spare-cell ECO on the routed revision A database, with floorplan, macros, grid and clock tree frozen; timing repair on the new selects' paths resized and shifted the cells under except"
 
 # ECO budget of the specification

@@ -13,7 +13,7 @@ PNR = laypnr -exit
 EXTRACT = openroad -no_init -exit
 
 # Pictures
-IMAGE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+IMAGE = QT_QPA_PLATFORM=offscreen openroad -no_init -gui
 
 # Simulation and equivalence
 SIM = poppy sim

@@ -17,7 +17,17 @@ supplies, each Liberty model's pins, arcs and corner, each SPEF file's design,
 ports and nets, both constraint files' clocks, test pins and port delays, and the
 GDS top cell and its extent.
 
-Views of release 1.0 come from commit 8842ed5 (tag ``v1.0``).
+Views of release 1.1 come from commit RELEASE_COMMIT (tag ``v1.1``). Those of release
+1.0 came from commit 8842ed5 (tag ``v1.0``).
+
+Each corner's SPEF file carries that corner's capacitances, scaled from the kit's
+single extraction model (by 1.12 at the slow corner and 0.88 at the fast one),
+under a plain ``*C_UNIT 1 PF``. Release 1.0 wrote the scale into the unit instead
+(``*C_UNIT 1.12 PF``), which a reader that assumes a unit of 1 times 12% light.
+Neither the GDS nor the SPEF files carry a write time (the GDS library and
+structure dates are zero, and each SPEF's ``*DATE`` is ``"0"``). A rebuild of the
+release commit therefore gives every hand-off file byte for byte, and you can
+compare a delivery with the release's manifest by its checksums.
 
 .. list-table:: Files of each revision, with revision A's sizes
    :header-rows: 1
@@ -296,6 +306,12 @@ chain of the netlist that the views write from the routed layout.
      - ``scan_in[15]``
      - ``scan_out[15]``
 
+Each chain's pins belong to its flops' clock, in both modes: the constraints
+count the budgets of ``scan_in[0]`` to ``scan_in[14]`` and ``scan_out[0]`` to
+``scan_out[14]`` from ``clk_core``, and those of ``scan_in[15]`` and
+``scan_out[15]`` from ``clk_reg`` (4 ns in functional mode, 10 ns in scan shift).
+Release 1.0 counted chain 15's pins from ``clk_core``.
+
 To shift, hold ``scan_en`` and ``test_mode`` at 1, keep ``rst_core_n`` and
 ``rst_reg_n`` high and the other inputs steady, and drive ``clk_core`` and
 ``clk_reg`` from the same 25 MHz clock (40 ns period), in phase. After rising
@@ -335,16 +351,83 @@ Fill and density
 ----------------
 
 The block is delivered filled. Its GDS holds the kit's filler shapes in the top
-cell on Activ, Metal1 to Metal5 and TopMetal1, and every one of those layers
-meets the kit's global and 800 um window density limits over the block on its
-own (run record *Fill and density*). Keep your chip's filler out of the block's
-outline on those layers. GatPoly needs no fill there.
+cell, on the filler datatype, on Activ, Metal1 to Metal5 and TopMetal1. Each of
+those layers meets the kit's global and 800 um window density limits over the
+block on its own (run record *Fill and timing, release 1.1*). The figures below
+are for revision A; revision B is within 0.8 points on every layer.
 
-TopMetal2 over the block is yours and empty, so the kit's global TopMetal2
-minimum of 25% (TM2.c) must be met by your own TopMetal2 shapes and fill.
+.. list-table::
+   :header-rows: 1
 
-Sign-off timing is that of the routed block without fill, because fill is not in
-its extraction. Extracted with the fill as grounded metal, which bounds its
-effect, revision A keeps +0.323 ns of setup and +0.009 ns of hold slack, and
-revision B misses setup by 0.030 ns at the slow corner. Treat revision B's
-stage B paths as the block's most fill-sensitive paths until that is closed.
+   * - Layer
+     - Keep-out from the block's own wires
+     - Global (%)
+     - Windows (%)
+     - Kit's limits, global and window (%)
+   * - Activ
+     - cell outlines, AFil rules
+     - 37.31
+     - 34.86 to 39.05
+     - 35 to 55, 25 to 65
+   * - Metal1
+     - 1.08 um
+     - 36.98
+     - 34.11 to 39.57
+     - 35 to 60, 25 to 75
+   * - Metal2
+     - 0.735 um
+     - 43.89
+     - 29.25 to 51.94
+     - 35 to 60, 25 to 75
+   * - Metal3
+     - 0.84 um
+     - 44.95
+     - 27.93 to 53.14
+     - 35 to 60, 25 to 75
+   * - Metal4
+     - 1.05 um
+     - 47.12
+     - 29.16 to 56.18
+     - 35 to 60, 25 to 75
+   * - Metal5
+     - 0.525 um
+     - 39.76
+     - 26.39 to 51.98
+     - 35 to 60, 25 to 75
+   * - TopMetal1
+     - 3.0 um from the straps
+     - 27.04
+     - 15.49 to 39.37
+     - 25 to 70, none
+
+The fill keeps each layer's keep-out from its wires. It keeps 2.1 um on the same
+layer from the wires of *guarded* nets, and it stays out of their shadow, 0.42 um
+either side, on every other metal layer. Guarded nets are those of the paths
+within 0.75 ns of the worst setup slack and within 0.05 ns of the worst hold
+slack, with the clock branch of each such path that is its own (for revision A
+2,512 nets in functional mode and 393 more in scan shift). Revision B's fill is
+made after its ECO, around its own wires and guarded nets. The per-layer
+distances come from the kit's extraction rules: at 0.42 um a neighbour doubles a
+wire's fringe capacitance, and at 2.1 um it adds 4 to 6%.
+
+What the chip may add round the block:
+
+- Keep your own filler out of the block's outline on Activ, Metal1 to Metal5 and
+  TopMetal1. The block's fill keeps each layer's largest keep-out from its own
+  edge: 1.5 um on Activ, 1.0 to 1.08 um on Metal1 to Metal5 and 4.9 um on
+  TopMetal1. So your filler may come up to the outline and keep the kit's
+  filler-to-filler spacing.
+- TopMetal2 over the block is yours and empty. The kit's global TopMetal2 minimum
+  of 25% (TM2.c) must be met by your own TopMetal2 shapes and fill. The block's
+  signal wires stay on Metal5 and below, under its TopMetal1 straps and fill, so
+  TopMetal2 over the block adds next to nothing to them.
+- GatPoly needs no fill in the block.
+
+Sign-off's extraction leaves fill out, even when the database holds it (run
+record *Does sign-off extract fill?*). The timing that sign-off judges is
+therefore that of the block without fill, and ``make signoff`` bounds the fill
+itself. It extracts each revision with its delivered metal fill as grounded
+shapes and times both modes at the slow and fast corners. With the fill,
+revision A has +0.771 ns of setup and +0.034 ns of hold slack, and revision B
++0.200 and +0.033 ns (functional mode; the worst of both modes). The views'
+SPEF files are extracted without fill, like sign-off's.

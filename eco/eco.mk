@@ -142,3 +142,8 @@ eco-b-except-bad: eco-b
 eco-b-fill-timing: eco-b-gds
 	@$(MAKE) --no-print-directory fill_timing_run FILL_TIMING_DEF=$(ECO_B_DIR)/eco_b.def \
 		FILL_TIMING_GDS=$(ECO_B_DIR)/almada_tsdf_b.gds FILL_TIMING_DIR=build/fill_timing/b FILL_TIMING_LABEL=B
+
+# Picture of revision B's routed layout, for its run record
+.PHONY: eco-b-picture
+eco-b-picture: eco-b
+	$(FLOW_ENV) PICTURE_DEF=$(ECO_B_DIR)/eco_b.def PICTURE_PNG=runs/layout_b.png PICTURE_WIDTH=640 $(IMAGE) flow/picture.tcl > $(ECO_B_DIR)/picture.log 2>&1

@@ -244,7 +244,17 @@ def main():
     parser.add_argument("target", help="filled GDS to write")
     parser.add_argument("--guard", action="append", default=[],
                         help="wire shapes of nets to keep clear of, from flow/fill_guard.tcl (repeatable)")
+    parser.add_argument("--metal-keepout", type=float, metavar="UM",
+                        help="one distance from the wires for Metal1 to Metal5, in place of each layer's own; with "
+                             "0.42 and no --guard, this is the fill of release 1.0, for comparison")
     arguments = parser.parse_args()
+    if arguments.metal_keepout is not None:
+        for index, fill in enumerate(FILLS):
+            name, layer, sizes, space, keepouts, keep_cells = fill
+            if name in METAL_TO_METAL:
+                keepouts = [(keepouts[0][0], arguments.metal_keepout)] + keepouts[1:]
+                FILLS[index] = (name, layer, sizes, space, keepouts, keep_cells)
+        print(f"fill: Metal1 to Metal5 keep {arguments.metal_keepout} um from the wires")
     source, target = arguments.source, arguments.target
     start = time.time()
     print(f"fill: reading {source}")

@@ -11,7 +11,9 @@ read_lef $sram_lef
 read_def $::env(PICTURE_DEF)
 set block [ord::get_db_block]
 
-# Label each SRAM with its bank
+# Label each SRAM with its bank, in a size that follows the picture's width
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+set label_size [expr {max(8, round($width * 0.022))}]
 set labels 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -24,14 +26,13 @@ foreach inst [$block getInsts] {
     set dbu [$block getDbUnitsPerMicron]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    add_label -position [list $x $y] -anchor center -color black -size 24 "bank $bank SRAM"
+    add_label -position [list $x $y] -anchor center -color black -size $label_size "bank $bank SRAM"
     incr labels
 }
 puts "picture: $labels SRAMs labelled"
 
 # Draw the die without the grid or instance names
 # The supply straps cover the whole block at a small size, so only cells and signal wires are drawn.
-set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 gui::fit

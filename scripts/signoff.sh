@@ -84,9 +84,11 @@ mkdir -p build/signoff_all build/signoff_deck
 step flow make gds views THREADS="$THREADS"
 step eco-b make eco-b-gds eco-b-views eco-b-equiv eco-b-synth eco-b-test eco-b-count eco-b-except-check THREADS="$THREADS"
 
-# Start the whole deck on both delivered GDS files, and sign off both revisions beside it
-deck_start
+# Sign off both revisions, then start the whole deck on both delivered GDS files
+# The deck runs go beside the project's own checks, not beside the sign-off runs: two whole runs
+# and two deck runs at once ran out of the machine's 47 GB (run 24).
 step signoff signoff_both
+deck_start
 
 # Time both revisions with the fill that their GDS carries, and show the check failing on a miss
 step fill-timing make fill-timing eco-b-fill-timing fill-timing-bad THREADS="$THREADS"

@@ -17,7 +17,7 @@ supplies, each Liberty model's pins, arcs and corner, each SPEF file's design,
 ports and nets, both constraint files' clocks, test pins and port delays, and the
 GDS top cell and its extent.
 
-Views of release 1.1 come from commit RELEASE_COMMIT (tag ``v1.1``). Those of release
+Views of release 1.1 come from the commit tagged ``v1.1``. Those of release
 1.0 came from commit 8842ed5 (tag ``v1.0``).
 
 Each corner's SPEF file carries that corner's capacitances, scaled from the kit's
@@ -90,8 +90,9 @@ Revisions
 ---------
 
 The two revisions have the same outline, pins and supplies, so you can place
-either one. Their timing models differ by 7 ps at most, except at the AXI4-Lite
-inputs, where revision B has 0.845 ns less setup slack at the slow corner. The
+either one. At the AXI4-Lite inputs, revision B's timing model has 1.052 ns less
+setup slack at the slow corner than revision A's (+5.141 against +6.193 ns, run
+24). Elsewhere the two models agree within 13 ps. The
 ECO's change of the ID register loads the input buffer of ``s_axi_araddr[7]``,
 which lies on the path from the read address to the read data register. Software
 tells them apart by the ID register at offset 0x28, whose bits 15:8 hold the
@@ -124,11 +125,10 @@ those paths lie inside the block.
 The Liberty models carry the clock insertion delay of each tree as its
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and the block's port
 budgets count from its registers' mean clock arrival. Balance the chip's tree to
-that insertion, not to the clock pins. The same budgets counted from the clock
-pins make the model show hold misses of up to 1.16 ns at the inputs and setup
-misses of up to 0.12 ns at ``scan_out[7]`` and ``scan_out[8]`` (slow corner), which
-flat timing of the block does not have (see the run record *Timing models against
-the block*).
+that insertion, not to the clock pins. Timed from the clock pins instead, the
+models show hold misses of up to 1.17 ns at the inputs, which flat timing of the
+block does not have (slow corner, ``make model-compare`` in run 24; the run record *Timing models
+against the block* gives release 1.0's figures).
 
 In scan shift both clock pins are driven in phase at 25 MHz.
 

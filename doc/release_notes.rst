@@ -1,8 +1,127 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is the commit tagged ``v1.1``. It delivers the same two
+revisions with the same RTL, outline, pins and targets as release 1.0. It adds
+the fill that ships in the GDS to the timing that closes, runs the kit's whole
+deck on the GDS that ships, and makes the hand-off files rebuild to the same bytes.
+The release run is run 26 (run record *Release 1.1*).
+
+Changes
+~~~~~~~
+
+* **Fill in timing.** Sign-off's extraction leaves fill out, even when the
+  database holds it (run record *Does sign-off extract fill?*). ``make signoff``
+  therefore times each revision with the metal fill of its delivered GDS
+  extracted as grounded shapes, in both modes at the slow and fast corners
+  (``make fill-timing``, ``make eco-b-fill-timing``), and fails on any negative
+  slack. ``signoff/pending`` lists the extraction as a tool fault for both
+  revisions.
+* **Fill drawn for timing.** The fill keeps 0.525 to 1.08 um from the wires,
+  by layer (0.42 um in 1.0). It keeps 2.1 um from, and stays out of the shadow
+  of, the nets of every path within 0.75 ns of the worst setup slack or 0.05 ns
+  of the worst hold slack, with each path's own clock branch. Revision B's ECO runs twice, and its
+  second pass repairs against the first pass's fill. With the fill, revision A
+  has +0.771 ns of setup and +0.034 ns of hold slack (1.0: +0.323 and +0.009),
+  and revision B +0.200 and +0.033 ns (1.0: -0.028 and +0.029). Every layer
+  keeps the kit's density limits (run record *Fill and timing, release 1.1*).
+* **The whole deck on the delivered GDS.** ``make signoff`` runs the kit's main,
+  extra and density rules on both delivered GDS files, each with its own
+  ``--out``. Only TM2.c, the chip's TopMetal2 minimum, fails, as listed.
+* **Chain 15.** ``scan_in[15]`` and ``scan_out[15]`` are budgeted against
+  ``clk_reg``, whose flops chain 15 holds, in both modes. The other chains' pins
+  stay on ``clk_core``. The shift simulation passes on all 16 chains.
+* **Same bytes.** The GDS files carry no write time, and the SPEF files a fixed
+  ``*DATE``. The views' SPEF files carry each corner's scaled capacitances under
+  ``*C_UNIT 1 PF``; release 1.0 wrote ``*C_UNIT 1.12 PF`` at the slow corner.
+  ``make signoff`` compares the rebuilt files with ``runs/manifest_1.1.tsv``
+  byte for byte (``make manifest-compare``).
+* **Layout changes.** The chain-15 budgets changed the constraints, so both
+  layouts were rebuilt. Revision A's setup slack is +0.782 ns and its hold
+  +0.033 ns. Revision B's ECO now adds 4 instances and moves 129 (1.0: 8 and 120).
+
+Figures
+~~~~~~~
+
+From runs 24 (revision A) and 25 (revision B), both with ``--record``, and the release run, on layouts built from the release
+commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision A
+     - Revision B
+   * - Sign-off verdict, release bars
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - Setup, slow corner, without fill (sign-off)
+     - +0.782 ns
+     - +0.219 ns
+   * - Hold, fast corner, without fill (sign-off)
+     - +0.033 ns
+     - +0.030 ns
+   * - Setup and hold with the delivered fill, grounded
+     - +0.771, +0.034 ns
+     - +0.200, +0.033 ns
+   * - Scan shift, setup and hold (sign-off)
+     - +21.93, +0.033 ns
+     - +21.93, +0.030 ns
+   * - Static IR drop
+     - 0.061%
+     - 0.061%
+   * - Power, typical corner, spread-scene workload
+     - 91.42 mW
+     - 91.30 mW
+   * - Whole deck on the delivered GDS
+     - TM2.c only, as listed
+     - TM2.c only, as listed
+   * - ECO instances added or moved
+     -
+     - 133 of 400 (4 added, 129 moved); 142 by sign-off's count
+
+Open items
+~~~~~~~~~~
+
+* **Sign-off's extraction leaves fill out.** This is a tool fault, listed in
+  ``signoff/pending`` under the project's own keys ``fill_timing:almada_tsdf``
+  and ``fill_timing:almada_tsdf_b``. Sign-off's own setup and hold are those of
+  the unfilled block. The grounded-fill bound in ``make signoff`` stands in. It
+  is pessimistic, since floating fill couples less, but it is not sign-off's
+  judgement.
+* **TopMetal2 density (TM2.c).** The block draws no TopMetal2, because the layer
+  is the chip's, so the kit's global minimum of 25% can be met only at the chip.
+  It is listed for the whole-deck configurations.
+* **Revision B's setup margin.** +0.219 ns (+0.200 ns with fill). The ECO's repair
+  only sizes cells and stops at the ``a22oi_1`` after the rounding select, the
+  library's only size, which drives about 60 fF. Buffering after the select is
+  the next step.
+* **Size.** 39,765 logic cells at ten banks, 28% over the first estimate of about
+  31,000 at twelve banks, and 0.2% over the specification's corrected plan
+  (about 8,100 cells and 3,160 a bank). Nothing was padded or cut.
+* **One mutant survives:** a queue entry's data reset, which no port can see,
+  because an entry is always written before it is read.
+* **The Murphi models** check the first release's forms of the accept loop and the
+  lane forwarding, not the registered forms of the restructured RTL, which the
+  cycle match covers instead.
+* **Timing models and port budgets.** The constraints count port budgets from the
+  registers' mean clock arrival, which a Liberty model cannot hold. Timed from
+  the clock pins, the models show hold misses of up to 1.17 ns at the inputs,
+  which the flat block does not have (run 24, ``make model-compare``). The chip must balance its tree
+  to the models' insertion delay (see :doc:`integration`).
+* **The paths between ``clk_core`` and ``clk_reg``** lie inside the block, so the
+  models cannot show them. The chip must keep the two clock pins within 200 ps
+  of each other.
+
+
 Release 1.0
 -----------
+
+The open items of release 1.0 below are closed by release 1.1, except those
+that its own list repeats.
 
 Release 1.0 is commit 8842ed5, tagged ``v1.0``. It delivers both revisions
 of the Almada-TSDF block as flat hard macros in IHP SG13G2: revision A, which

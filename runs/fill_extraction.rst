@@ -33,6 +33,11 @@ Result
    probe: total net capacitance at the slow corner: sign-off without fill 552.76 pF,
           with the fill in its database 552.76 pF, fill extracted as ground 599.16 pF (+8.4%)
 
+The probe was repeated in run 25, on the same layout rebuilt from committed
+files in a new checkout (its GDS has the manifest's checksum), with the same
+sign-off version (1.6d). Every line above came out the same, the run times of
+the two parasitics checks aside (88 and 86 s).
+
 Sign-off's extraction does not count fill. With every fill shape in its database,
 each of its three SPEF files equals the one without fill byte for byte, apart from
 the date, so every net has the same capacitance. The same

@@ -249,6 +249,26 @@ slow corners. Figures from the router's own estimate are marked "flow", those fr
      - 0
      - 877,585 / 878,542
      - :doc:`release_1.0`
+   * - 24
+     - 10
+     - release 1.1 layouts (commit d00cf3b): fill probe, fill trials, revision A's whole sign-off with ``--record``, the whole deck on A's delivered GDS; revision B's record and deck were cut off when the machine stopped
+     - +0.782 (sign-off)
+     - 0
+     - +0.033
+     - 0
+     - 0; TM2.c on A
+     - 877,565
+     - :doc:`fill_extraction`, :doc:`fill_timing`
+   * - 25
+     - 10
+     - the same layouts rebuilt in a new checkout, equal byte for byte to run 24's; fill probe repeated; revision B's whole sign-off with ``--record``; the whole deck on B's delivered GDS
+     - +0.219 (sign-off)
+     - 0
+     - +0.030
+     - 0
+     - 0; TM2.c on B
+     - 878,480
+     - :doc:`fill_extraction`, :doc:`fill_timing`
 
 The cycle match of the restructured RTL against the first release is recorded
 in :doc:`cycle_match`.

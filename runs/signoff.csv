@@ -22,17 +22,17 @@ almada_tsdf_b,bench_points_per_kcycle,583
 almada_tsdf_b,bench_repeat_updates_per_kcycle,500
 almada_tsdf_b,bench_workload_end_ns,65685
 almada_tsdf_b,bench_workload_start_ns,45419
-almada_tsdf_b,cell_area_um2,878542
+almada_tsdf_b,cell_area_um2,878480
 almada_tsdf_b,core_area_um2,4.18801e+06
 almada_tsdf_b,die_area_um2,4.38599e+06
-almada_tsdf_b,eco_instances,137
+almada_tsdf_b,eco_instances,142
 almada_tsdf_b,excepted_endpoints,8
 almada_tsdf_b,exceptions,7
-almada_tsdf_b,hold_slack_ns,0.033622
+almada_tsdf_b,hold_slack_ns,0.030095
 almada_tsdf_b,max_delays_ns,24.999
 almada_tsdf_b,period_ns,8.333
-almada_tsdf_b,power_mw,91.2855
-almada_tsdf_b,setup_slack_ns,0.222669
+almada_tsdf_b,power_mw,91.2986
+almada_tsdf_b,setup_slack_ns,0.21886
 almada_tsdf_b,synth_cells,42124
 almada_tsdf_b,timed_endpoints,39860
-almada_tsdf_b,wire_length_um,3.35419e+06
+almada_tsdf_b,wire_length_um,3.35523e+06

@@ -17,7 +17,7 @@ supplies, each Liberty model's pins, arcs and corner, each SPEF file's design,
 ports and nets, both constraint files' clocks, test pins and port delays, and the
 GDS top cell and its extent.
 
-Views of release 1.1 come from the commit tagged ``v1.1``. Those of release
+Views of release 1.1 come from commit a75d478 (tag ``v1.1``). Those of release
 1.0 came from commit 8842ed5 (tag ``v1.0``).
 
 Each corner's SPEF file carries that corner's capacitances, scaled from the kit's

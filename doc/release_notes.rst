@@ -4,7 +4,7 @@ Release notes
 Release 1.1
 -----------
 
-Release 1.1 is the commit tagged ``v1.1``. It delivers the same two
+Release 1.1 is commit a75d478, tagged ``v1.1``. It delivers the same two
 revisions with the same RTL, outline, pins and targets as release 1.0. It adds
 the fill that ships in the GDS to the timing that closes, runs the kit's whole
 deck on the GDS that ships, and makes the hand-off files rebuild to the same bytes.

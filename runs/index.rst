@@ -269,6 +269,16 @@ slow corners. Figures from the router's own estimate are marked "flow", those fr
      - 0; TM2.c on B
      - 878,480
      - :doc:`fill_extraction`, :doc:`fill_timing`
+   * - 26
+     - 10
+     - release 1.1: ``make signoff`` from a fresh clone of commit a75d478 (``v1.1``)
+     - +0.782 / +0.219 (sign-off)
+     - 0
+     - +0.033 / +0.030
+     - 0
+     - 0; TM2.c on both
+     - 877,565 / 878,480
+     - :doc:`release_1.1`
 
 The cycle match of the restructured RTL against the first release is recorded
 in :doc:`cycle_match`.

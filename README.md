@@ -20,9 +20,10 @@ north edge.
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged `v1.1`. Its release run is run 26:
-`make signoff` on a fresh clone of that commit with an empty HOME
-([runs/release_1.1.rst](runs/release_1.1.rst)). The figures below come from the
+Release 1.1 is commit a75d478, tagged `v1.1`. Its release run is run 26:
+`make signoff` on a fresh clone of that commit with an empty HOME, all 17 steps
+passed in 62 minutes ([runs/release_1.1.rst](runs/release_1.1.rst)); CI passed on
+it too. The figures below come from the
 layouts of that commit, which runs 24 (revision A) and 25 (revision B) recorded
 with `--record`. The hand-off files
 and their checksums are in [runs/manifest_1.1.tsv](runs/manifest_1.1.tsv). What
@@ -36,14 +37,14 @@ changed since 1.0, and the open items in detail, are in the release notes
 | Hold, fast corner | >= 0 ns | +0.033 ns | +0.030 ns | sign-off `slack` |
 | Setup and hold with the delivered fill, grounded (both modes, slow and fast) | >= 0 ns | +0.771, +0.034 ns | +0.200, +0.033 ns | `make fill-timing`, `eco-b-fill-timing` |
 | Scan shift at 25 MHz | >= 0 ns | setup +21.93 ns, hold +0.033 ns | setup +21.93 ns, hold +0.030 ns | sign-off `slack` |
-| Whole deck (main, extra, density rules) on the delivered GDS | clean | only TM2.c, the chip's TopMetal2 (run 24) | same (run 25) | `make signoff` deck step |
+| Whole deck (main, extra, density rules) on the delivered GDS | clean | only TM2.c, the chip's TopMetal2 (runs 24, 26) | same (runs 25, 26) | `make signoff` deck step |
 | Static IR drop | 1.5% kept for the block | 0.061% | 0.061% | sign-off `ir` |
 | Power, typical corner | | 91.42 mW | 91.30 mW | sign-off `power` |
 | Outline | die at most 4,390,000 um2 | 2649.12 x 1655.64 um = 4,385,989 um2 | same | sign-off `goals` |
 | Size | about 31,000 cells at 12 banks; corrected plan about 39,700 at 10 | 39,765 logic cells at 10 banks, 52,643 placed | 52,647 placed | synthesis, sign-off `placement` |
 | ECO budget | 400 instances added or moved | | 133 (4 added, 129 moved); 142 by sign-off's count | `make eco-b`, sign-off `goals` |
 | Coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 29 of 30, 20 of 20 | same | sign-off |
-| Hand-off files rebuilt from a fresh clone | equal to the manifest | all 24 files byte for byte, both revisions (run 25, in a new checkout) | | `make manifest-compare` |
+| Hand-off files rebuilt from a fresh clone | equal to the manifest | all 24 files byte for byte, both revisions (run 26, fresh clone) | | `make manifest-compare` |
 
 ## Status
 

@@ -85,7 +85,7 @@ equiv-bad: synth $(EQUIV_NETLIST)
 # Shift through every chain of the stitched netlist
 # The kit's cell models run without their specify blocks. The chain lengths come from a trace of
 # the same netlist. $(1) is the netlist, $(2) the chain lengths, $(3) the output folder.
-SCAN_NETLIST ?= $(NETLIST_DIR)/9_route.v
+SCAN_NETLIST ?= $(NETLIST_DIR)/11_ready.v
 
 define scan_shift_run
 	@test -n "$(PDK_ROOT)" || { echo "scan_shift: PDK_ROOT is not set"; exit 1; }

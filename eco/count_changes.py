@@ -56,6 +56,10 @@ def main():
     parser.add_argument("after", help="DEF after the ECO")
     parser.add_argument("--budget", type=int, default=400, help="most instances added or moved")
     parser.add_argument("--list", help="file that gets one line for each changed instance")
+    parser.add_argument("--highlight", help="file that gets an 'inst NAME' line for each rewired instance but the "
+                        "SRAMs and a 'net NAME' line for each net with changed pins, for the change's picture")
+    parser.add_argument("--metal-only", action="store_true",
+                        help="fail on any instance added, removed, moved or sized and on any fill cell changed")
     arguments = parser.parse_args()
 
     # Read both layouts
@@ -119,10 +123,29 @@ def main():
             for name in sorted(rewired):
                 stream.write(f"rewired {name} {after[name][0]}\n")
         print(f"count_changes: list in {arguments.list}")
+    if arguments.highlight:
+        with open(arguments.highlight, "w") as stream:
+            for name in sorted(rewired):
+                if not after[name][0].startswith("RM_"):
+                    stream.write(f"inst {name}\n")
+            for net in sorted(changed_nets):
+                if net in after_pins:
+                    stream.write(f"net {net}\n")
     spent = len(changes["added"]) + len(changes["moved"])
     verdict = "within" if spent <= arguments.budget else "over"
     print(f"count_changes: {spent} instances added or moved, {verdict} the budget of {arguments.budget}")
-    return 0 if spent <= arguments.budget else 1
+    failed = spent > arguments.budget
+    if arguments.metal_only:
+        base = sum(len(entries) for entries in changes.values()) + sum(fill.values())
+        if base:
+            print(f"count_changes: FAIL, not metal-only: {base} instances or fill cells added, removed, moved or sized")
+            for kind, entries in changes.items():
+                for name, detail in sorted(entries)[:5]:
+                    print(f"count_changes:   {kind} {name} {detail}")
+            failed = True
+        else:
+            print("count_changes: metal-only, no instance or fill cell added, removed, moved or sized")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

@@ -27,42 +27,34 @@ eco-b-test: eco-b-rtl
 	@{ echo '+define+REVISION_B'; sed 's|^rtl/|$(ECO_B_RTL)/rtl/|' tests/unit/update_lane.f; } > $(ECO_B_DIR)/update_lane_b.f
 	$(call unit_run,$(ECO_B_DIR)/update_lane_b.f,update_lane_tb,$(ECO_B_DIR)/update_lane_b.log)
 
-# Apply the ECO to a copy of the routed layout
-# The ECO runs twice from the frozen layout. The first pass extracts the wires alone; its layout gets
-# the fill that it would ship with (guard lists, GDS and fill as for the delivered layout). The
-# second pass, the delivered one, extracts every state of the layout with that fill as grounded
-# shapes, less any box that its own wires have come too close to, so that its timing aims and
-# repairs count the fill that the layout will get.
-ECO_B_PASS1 = $(ECO_B_DIR)/pass1
-ECO_B_INPUTS = flow/eco_revision_b.tcl flow/extract.tcl flow/spef_corners.py flow/fill_clear.py $(FLOW_COMMON) $(SDC_FILES) $(FLOW_DIR)/9_route.odb
+# Apply the ECO to a copy of revision A's final layout
+# The ECO rewires spares alone, so its layout gets the fill made around its own wires (eco-b-gds)
+# and no other change. The count then fails on any instance added, removed, sized or moved and on
+# any fill cell changed.
+ECO_B_INPUTS = flow/eco_revision_b.tcl flow/eco_b_rewire.tcl flow/extract.tcl flow/spef_corners.py $(FLOW_COMMON) $(SDC_FILES) \
+	$(FLOW_DIR)/$(FINAL_STAGE).odb $(FLOW_DIR)/10_trial.txt $(FLOW_DIR)/11_ready_spares.txt
 eco-b: route
-	@mkdir -p $(ECO_B_PASS1)
-	$(call content_stage,$(ECO_B_PASS1)/eco_b.stamp,$(ECO_B_INPUTS),$(ECO_B_PASS1)/eco_b.odb,\
-		$(FLOW_ENV) ECO_DIR=$(ECO_B_PASS1) $(PNR) flow/eco_revision_b.tcl > $(ECO_B_PASS1)/eco_b.log 2>&1)
-	$(call fill_guard_stage,$(ECO_B_PASS1),$(ECO_B_PASS1)/eco_b.odb,func,$(FILL_GUARD_SETUP_MARGIN))
-	$(call fill_guard_stage,$(ECO_B_PASS1),$(ECO_B_PASS1)/eco_b.odb,shift,none)
-	$(call content_stage,$(ECO_B_PASS1)/gds.stamp,flow/gds.py $(ECO_B_PASS1)/eco_b.def,$(ECO_B_PASS1)/almada_tsdf_b_unfilled.gds,\
-		$(GDS_PYTHON) flow/gds.py $(ECO_B_PASS1)/eco_b.def $(ECO_B_PASS1)/almada_tsdf_b_unfilled.gds > $(ECO_B_PASS1)/gds.log 2>&1)
-	$(call content_stage,$(ECO_B_PASS1)/fill.stamp,flow/fill.py scripts/fill_rects.py $(ECO_B_PASS1)/almada_tsdf_b_unfilled.gds $(ECO_B_PASS1)/fill_guard_func.txt $(ECO_B_PASS1)/fill_guard_shift.txt,$(ECO_B_PASS1)/fill_boxes.txt,\
-		$(GDS_PYTHON) flow/fill.py $(ECO_B_PASS1)/almada_tsdf_b_unfilled.gds $(ECO_B_PASS1)/almada_tsdf_b.gds --guard $(ECO_B_PASS1)/fill_guard_func.txt --guard $(ECO_B_PASS1)/fill_guard_shift.txt > $(ECO_B_PASS1)/fill.log 2>&1 \
-		&& $(GDS_PYTHON) scripts/fill_rects.py $(ECO_B_PASS1)/almada_tsdf_b.gds $(ECO_B_PASS1)/fill_boxes.txt >> $(ECO_B_PASS1)/fill.log 2>&1)
-	$(call content_stage,$(ECO_B_DIR)/eco_b.stamp,$(ECO_B_INPUTS) $(ECO_B_PASS1)/fill_boxes.txt,$(ECO_B_DIR)/eco_b.odb,\
-		$(FLOW_ENV) ECO_DIR=$(ECO_B_DIR) ECO_FILL=$(ECO_B_PASS1)/fill_boxes.txt $(PNR) flow/eco_revision_b.tcl > $(ECO_B_DIR)/eco_b.log 2>&1)
-	@grep -E '^eco_b: ([0-9]+ (spares|antenna)|round|stage B|setup aim)|^worst slack|^tns' $(ECO_B_DIR)/eco_b.log
-	python3 eco/count_changes.py $(FLOW_DIR)/9_route.def $(ECO_B_DIR)/eco_b.def --budget $(ECO_B_BUDGET) \
-		--list $(ECO_B_DIR)/changes.txt
+	@mkdir -p $(ECO_B_DIR)
+	$(call content_stage,$(ECO_B_DIR)/eco_b.stamp,$(ECO_B_INPUTS),$(ECO_B_DIR)/eco_b.odb,\
+		$(FLOW_ENV) ECO_DIR=$(ECO_B_DIR) $(PNR) flow/eco_revision_b.tcl > $(ECO_B_DIR)/eco_b.log 2>&1)
+	@grep -E '^eco_b: ([0-9]+ (spares|antenna)|no cell|stage B)|^worst slack|^tns' $(ECO_B_DIR)/eco_b.log
+	python3 eco/count_changes.py $(FLOW_DIR)/$(FINAL_STAGE).def $(ECO_B_DIR)/eco_b.def --budget $(ECO_B_BUDGET) \
+		--metal-only --list $(ECO_B_DIR)/changes.txt --highlight $(ECO_B_DIR)/highlight.txt
 
-# Count the instances that the ECO added and moved
+# Count the instances that the ECO added, removed, sized and moved
 eco-b-count:
-	python3 eco/count_changes.py $(FLOW_DIR)/9_route.def $(ECO_B_DIR)/eco_b.def --budget $(ECO_B_BUDGET) \
-		--list $(ECO_B_DIR)/changes.txt
+	python3 eco/count_changes.py $(FLOW_DIR)/$(FINAL_STAGE).def $(ECO_B_DIR)/eco_b.def --budget $(ECO_B_BUDGET) \
+		--metal-only --list $(ECO_B_DIR)/changes.txt
 
-# Show that the count fails on a budget that the ECO exceeds
+# Show that the metal-only count fails on a layout that moved a cell
+# The copy of the ECO's DEF shifts one spare tie by a site.
 eco-b-count-bad:
-	@if python3 eco/count_changes.py $(FLOW_DIR)/9_route.def $(ECO_B_DIR)/eco_b.def --budget 10; then \
-		echo "eco-b-count-bad: the count passed a budget of 10"; exit 1; \
+	@awk 'BEGIN { done = 0 } !done && /spare_tie_0 sg13g2_tielo/ && /PLACED/ { for (i = 1; i <= NF; i++) if ($$i == "PLACED") { $$(i + 2) += 480; done = 1 } } { print }' \
+		$(ECO_B_DIR)/eco_b.def > $(ECO_B_DIR)/eco_b_moved.def
+	@if python3 eco/count_changes.py $(FLOW_DIR)/$(FINAL_STAGE).def $(ECO_B_DIR)/eco_b_moved.def --budget $(ECO_B_BUDGET) --metal-only; then \
+		echo "eco-b-count-bad: the count passed a moved cell"; exit 1; \
 	else \
-		echo "eco-b-count-bad: the count failed on a budget of 10, as it must"; \
+		echo "eco-b-count-bad: the count failed on the moved cell, as it must"; \
 	fi
 
 # GDS of the revision B layout, with the fill made around its own wires
@@ -119,31 +111,52 @@ eco-b-model-compare: eco-b-views
 	@$(MAKE) --no-print-directory model_compare_run VIEWS_DIR=$(ECO_B_VIEWS) MODEL_COMPARE_DIR=build/views_work/model_compare_b
 
 
-# Write the [frozen] exception list of revision B from the ECO's change list
-.PHONY: eco-b-except eco-b-except-check eco-b-except-bad
-eco-b-except: eco-b
-	python3 eco/frozen_except.py $(ECO_B_DIR)/changes.txt signoff/almada_tsdf_b.toml --write
-
-# Check that the committed list names exactly the cells that the ECO moved
-eco-b-except-check: eco-b
-	python3 eco/frozen_except.py $(ECO_B_DIR)/changes.txt signoff/almada_tsdf_b.toml
-
-# Show that the check fails on a list that misses a moved cell
-eco-b-except-bad: eco-b
-	@sed '0,/^except = \["[^"]*", /s//except = [/' signoff/almada_tsdf_b.toml > $(ECO_B_DIR)/except_bad.toml
-	@if python3 eco/frozen_except.py $(ECO_B_DIR)/changes.txt $(ECO_B_DIR)/except_bad.toml; then \
-		echo "eco-b-except-bad: the check passed a list without a moved cell"; exit 1; \
-	else \
-		echo "eco-b-except-bad: the check failed as it must"; \
-	fi
-
 # Timing of revision B with its metal fill extracted as grounded shapes
 .PHONY: eco-b-fill-timing
 eco-b-fill-timing: eco-b-gds
 	@$(MAKE) --no-print-directory fill_timing_run FILL_TIMING_DEF=$(ECO_B_DIR)/eco_b.def \
 		FILL_TIMING_GDS=$(ECO_B_DIR)/almada_tsdf_b.gds FILL_TIMING_DIR=build/fill_timing/b FILL_TIMING_LABEL=B
 
-# Picture of revision B's routed layout, for its run record
+# Picture of revision B's change over revision A's layout, for its run record
+# The rewired spares and cells are highlighted in the first colour and the nets with changed pins in
+# the second; the other wires are not drawn.
 .PHONY: eco-b-picture
 eco-b-picture: eco-b
-	$(FLOW_ENV) PICTURE_DEF=$(ECO_B_DIR)/eco_b.def PICTURE_PNG=runs/layout_b.png PICTURE_WIDTH=640 $(IMAGE) flow/picture.tcl > $(ECO_B_DIR)/picture.log 2>&1
+	$(FLOW_ENV) PICTURE_DEF=$(ECO_B_DIR)/eco_b.def PICTURE_PNG=runs/layout_b.png PICTURE_WIDTH=1800 \
+		PICTURE_HIGHLIGHT=$(ECO_B_DIR)/highlight.txt PICTURE_WIRES=0 $(IMAGE) flow/picture.tcl > $(ECO_B_DIR)/picture.log 2>&1
+	@grep '^picture:' $(ECO_B_DIR)/picture.log
+
+# Base layers of both delivered GDS files
+# Sign-off's [frozen] base_layers compares the databases (the same cells in the same places); this
+# compares the delivered GDS files themselves on every layer below Metal1, fill included.
+.PHONY: base-layers base-layers-bad
+base-layers: gds eco-b-gds
+	$(GDS_PYTHON) scripts/base_layers.py $(FLOW_DIR)/almada_tsdf.gds $(ECO_B_DIR)/almada_tsdf_b.gds
+
+# Show that the comparison fails on a GDS whose Activ differs by one box
+# The 1 um box stands 2 um inside the die's south-west corner, outside the core, where no Activ is.
+base-layers-bad: eco-b-gds
+	@$(GDS_PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+		top = layout.cell("almada_tsdf"); box = top.bbox(); x = box.left + 2000; y = box.bottom + 2000; \
+		top.shapes(layout.layer(1, 0)).insert(db.Box(x, y, x + 1000, y + 1000)); layout.write(sys.argv[2])' \
+		$(ECO_B_DIR)/almada_tsdf_b.gds $(ECO_B_DIR)/base_layers_bad.gds
+	@if $(GDS_PYTHON) scripts/base_layers.py $(FLOW_DIR)/almada_tsdf.gds $(ECO_B_DIR)/base_layers_bad.gds > $(ECO_B_DIR)/base_layers_bad.log 2>&1; then \
+		cat $(ECO_B_DIR)/base_layers_bad.log; echo "base-layers-bad: the comparison passed a GDS with an added Activ box"; exit 1; \
+	elif grep -q '^base_layers: Activ 1/0 differs' $(ECO_B_DIR)/base_layers_bad.log; then \
+		grep '^base_layers: \(Activ 1/0 differs\|FAIL\)' $(ECO_B_DIR)/base_layers_bad.log; \
+		echo "base-layers-bad: the comparison failed on the added Activ box, as it must"; \
+	else \
+		cat $(ECO_B_DIR)/base_layers_bad.log; echo "base-layers-bad: the comparison failed for another reason"; exit 1; \
+	fi
+
+# Does sign-off's [frozen] base_layers read the GDS?
+# Sign-off's frozen check runs on a copy of revision B's configuration whose GDS is the one with the
+# added Activ box (base-layers-bad). A pass means that the check reads the databases alone.
+.PHONY: frozen-gds-probe
+frozen-gds-probe: base-layers-bad
+	@sed -e 's|^gds = .*|gds = "$$eco/base_layers_bad.gds"|' -e '0,/^design = /s||name = "frozen_gds_probe"\n&|' \
+		signoff/almada_tsdf_b.toml > $(ECO_B_DIR)/frozen_gds_probe.toml
+	@grep -q 'base_layers_bad.gds' $(ECO_B_DIR)/frozen_gds_probe.toml
+	-$(SIGNOFF) run $(ECO_B_DIR)/frozen_gds_probe.toml -D flow=$(FLOW_DIR) -D eco=$(ECO_B_DIR) --only frozen \
+		--out build/signoff_probe/frozen_gds > $(ECO_B_DIR)/frozen_gds_probe.log 2>&1
+	@grep -E '^(PASS|FAIL|ERROR)  frozen|^SIGNOFF' $(ECO_B_DIR)/frozen_gds_probe.log

@@ -56,7 +56,9 @@ place: floorplan
 		$(FLOW_ENV) $(PNR) flow/place.tcl > $(FLOW_DIR)/6_place.log 2>&1)
 	@grep -E '^(worst slack|tns|Design area|spares: [0-9]+ cells)|GRT-9041' $(FLOW_DIR)/6_place.log
 
-# Scan chains, clock trees and routing
+# Scan chains, clock trees and routing, then the trial of revision B's change and revision A made
+# ready for it, whose layout is revision A's final one
+FINAL_STAGE = 11_ready
 route: place
 	$(call content_stage,$(FLOW_DIR)/7_scan.stamp,flow/scan_stitch.tcl $(FLOW_COMMON) design.json $(FLOW_DIR)/6_place.odb,$(FLOW_DIR)/7_scan.odb,\
 		$(FLOW_ENV) $(PNR) flow/scan_stitch.tcl > $(FLOW_DIR)/7_scan.log 2>&1)
@@ -67,6 +69,12 @@ route: place
 	$(call content_stage,$(FLOW_DIR)/9_route.stamp,flow/route.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_DIR)/8_cts.odb,$(FLOW_DIR)/9_route.odb,\
 		$(FLOW_ENV) $(PNR) flow/route.tcl > $(FLOW_DIR)/9_route.log 2>&1)
 	@grep -E '^(route: (global route overflow|[0-9]+ antenna)|worst slack|tns|Design area)' $(FLOW_DIR)/9_route.log
+	$(call content_stage,$(FLOW_DIR)/10_trial.stamp,flow/b_trial.tcl flow/eco_b_rewire.tcl flow/extract.tcl flow/spef_corners.py $(FLOW_COMMON) $(SDC_FILES) $(FLOW_DIR)/9_route.odb,$(FLOW_DIR)/10_trial.txt,\
+		$(FLOW_ENV) $(PNR) flow/b_trial.tcl > $(FLOW_DIR)/10_trial.log 2>&1)
+	@grep -E '^trial: (round|plan)' $(FLOW_DIR)/10_trial.log
+	$(call content_stage,$(FLOW_DIR)/11_ready.stamp,flow/b_ready.tcl flow/eco_b_rewire.tcl flow/extract.tcl flow/spef_corners.py $(FLOW_COMMON) $(SDC_FILES) $(FLOW_DIR)/9_route.odb $(FLOW_DIR)/10_trial.txt,$(FLOW_DIR)/11_ready.odb,\
+		$(FLOW_ENV) $(PNR) flow/b_ready.tcl > $(FLOW_DIR)/11_ready.log 2>&1)
+	@grep -E '^(b_ready: |worst slack|tns|Design area)' $(FLOW_DIR)/11_ready.log
 
 # Nets that the fill keeps clear of
 # Each mode lists the nets of the paths within FILL_GUARD_SETUP_MARGIN of the worst setup slack and
@@ -86,10 +94,10 @@ endef
 # The merged layout is kept unfilled beside the delivered one, for the density report.
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 gds: route
-	$(call fill_guard_stage,$(FLOW_DIR),$(FLOW_DIR)/9_route.odb,func,$(FILL_GUARD_SETUP_MARGIN))
-	$(call fill_guard_stage,$(FLOW_DIR),$(FLOW_DIR)/9_route.odb,shift,none)
-	$(call content_stage,$(FLOW_DIR)/gds.stamp,flow/gds.py $(FLOW_DIR)/9_route.def,$(FLOW_DIR)/almada_tsdf_unfilled.gds,\
-		$(GDS_PYTHON) flow/gds.py $(FLOW_DIR)/9_route.def $(FLOW_DIR)/almada_tsdf_unfilled.gds > $(FLOW_DIR)/gds.log 2>&1)
+	$(call fill_guard_stage,$(FLOW_DIR),$(FLOW_DIR)/$(FINAL_STAGE).odb,func,$(FILL_GUARD_SETUP_MARGIN))
+	$(call fill_guard_stage,$(FLOW_DIR),$(FLOW_DIR)/$(FINAL_STAGE).odb,shift,none)
+	$(call content_stage,$(FLOW_DIR)/gds.stamp,flow/gds.py $(FLOW_DIR)/$(FINAL_STAGE).def,$(FLOW_DIR)/almada_tsdf_unfilled.gds,\
+		$(GDS_PYTHON) flow/gds.py $(FLOW_DIR)/$(FINAL_STAGE).def $(FLOW_DIR)/almada_tsdf_unfilled.gds > $(FLOW_DIR)/gds.log 2>&1)
 	$(call content_stage,$(FLOW_DIR)/fill.stamp,flow/fill.py $(FLOW_DIR)/almada_tsdf_unfilled.gds $(FLOW_DIR)/fill_guard_func.txt $(FLOW_DIR)/fill_guard_shift.txt,$(FLOW_DIR)/almada_tsdf.gds,\
 		$(GDS_PYTHON) flow/fill.py $(FLOW_DIR)/almada_tsdf_unfilled.gds $(FLOW_DIR)/almada_tsdf.gds --guard $(FLOW_DIR)/fill_guard_func.txt --guard $(FLOW_DIR)/fill_guard_shift.txt > $(FLOW_DIR)/fill.log 2>&1)
 	@grep '^fill: ' $(FLOW_DIR)/fill.log | tail -9
@@ -111,7 +119,7 @@ density-bad: gds
 # parasitics from a session of its own. Stamps and logs stay in the flow folder.
 VIEWS_DIR ?= build/views
 VIEWS_ENV = $(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR)
-VIEWS_INPUTS = flow/views.tcl $(FLOW_COMMON) $(SDC_FILES) constraints/almada_tsdf_views.sdc $(FLOW_DIR)/9_route.odb
+VIEWS_INPUTS = flow/views.tcl $(FLOW_COMMON) $(SDC_FILES) constraints/almada_tsdf_views.sdc $(FLOW_DIR)/$(FINAL_STAGE).odb
 views: route gds
 	@mkdir -p $(VIEWS_DIR)
 	$(call content_stage,$(FLOW_DIR)/views_block.stamp,$(VIEWS_INPUTS),$(VIEWS_DIR)/almada_tsdf.lef,\
@@ -125,13 +133,13 @@ views: route gds
 	$(call content_stage,$(FLOW_DIR)/views_gds.stamp,$(FLOW_DIR)/almada_tsdf.gds,$(VIEWS_DIR)/almada_tsdf.gds,\
 		cp $(FLOW_DIR)/almada_tsdf.gds $(VIEWS_DIR)/almada_tsdf.gds)
 	@grep '^worst slack' $(FLOW_DIR)/views_slow.log $(FLOW_DIR)/views_typ.log $(FLOW_DIR)/views_fast.log
-	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(FLOW_DIR)/9_route.def --gds $(FLOW_DIR)/almada_tsdf.gds
+	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(FLOW_DIR)/$(FINAL_STAGE).def --gds $(FLOW_DIR)/almada_tsdf.gds
 
 # Show that the views check fails on a bad view of each kind
 # Each case is a linked copy of the views in which one file is replaced by a broken copy. The linked
 # file is removed before the copy is written, so that the views themselves are never changed. A
 # case passes when the check fails on its broken file and on no other.
-VIEWS_DEF ?= $(FLOW_DIR)/9_route.def
+VIEWS_DEF ?= $(FLOW_DIR)/$(FINAL_STAGE).def
 VIEWS_BAD_DIR ?= build/views_work/bad
 .PHONY: check_views_bad_run
 check-views-bad: views
@@ -179,16 +187,16 @@ check_views_bad_run:
 # CLOCK_SPEF_DIR can name sign-off's parasitics folder, whose extraction is the one that counts.
 CLOCK_SPEF_DIR ?=
 clock-report: route
-	$(FLOW_ENV) CLOCK_STAGE=9_route CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) $(PNR) scripts/clock_report.tcl > $(FLOW_DIR)/clock_report.log 2>&1; \
+	$(FLOW_ENV) CLOCK_STAGE=$(FINAL_STAGE) CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) $(PNR) scripts/clock_report.tcl > $(FLOW_DIR)/clock_report.log 2>&1; \
 		status=$$?; grep '^clock_report' $(FLOW_DIR)/clock_report.log; exit $$status
 
 # Picture of the routed layout
 final-picture: route
-	$(FLOW_ENV) PICTURE_DEF=$(FLOW_DIR)/9_route.def PICTURE_PNG=$(FLOW_DIR)/final.png $(IMAGE) flow/picture.tcl > $(FLOW_DIR)/final_picture.log 2>&1
+	$(FLOW_ENV) PICTURE_DEF=$(FLOW_DIR)/$(FINAL_STAGE).def PICTURE_PNG=$(FLOW_DIR)/final.png $(IMAGE) flow/picture.tcl > $(FLOW_DIR)/final_picture.log 2>&1
 
 # Small picture of the routed layout for the README
 doc-picture: route
-	$(FLOW_ENV) PICTURE_DEF=$(FLOW_DIR)/9_route.def PICTURE_PNG=doc/layout.png PICTURE_WIDTH=640 $(IMAGE) flow/picture.tcl > $(FLOW_DIR)/doc_picture.log 2>&1
+	$(FLOW_ENV) PICTURE_DEF=$(FLOW_DIR)/$(FINAL_STAGE).def PICTURE_PNG=doc/layout.png PICTURE_WIDTH=1800 PICTURE_WIRES=0 $(IMAGE) flow/picture.tcl > $(FLOW_DIR)/doc_picture.log 2>&1
 
 # Picture of the placed layout
 picture: place
@@ -235,7 +243,7 @@ model_compare_run:
 
 # Flow extraction against sign-off's on one routed layout
 # CORRELATION_SPEF_DIR is the parasitics folder of a sign-off run of that layout.
-CORRELATION_DB ?= $(FLOW_DIR)/9_route.odb
+CORRELATION_DB ?= $(FLOW_DIR)/$(FINAL_STAGE).odb
 CORRELATION_SPEF_DIR ?= build/signoff/almada_tsdf/parasitics
 CORRELATION_DIR ?= build/correlation/a
 correlation:
@@ -245,7 +253,7 @@ correlation:
 # make manifest-compare compares it with the committed manifest of the release, RELEASE_MANIFEST.
 MANIFEST ?= build/manifest.tsv
 RELEASE_MANIFEST ?= runs/manifest_1.1.tsv
-MANIFEST_ARGS = --revision A $(VIEWS_DIR) $(FLOW_DIR)/9_route.def --revision B $(ECO_B_VIEWS) $(ECO_B_DIR)/eco_b.def
+MANIFEST_ARGS = --revision A $(VIEWS_DIR) $(FLOW_DIR)/$(FINAL_STAGE).def --revision B $(ECO_B_VIEWS) $(ECO_B_DIR)/eco_b.def
 .PHONY: manifest-compare manifest-compare-bad
 manifest:
 	python3 scripts/manifest.py $(MANIFEST_ARGS) --output $(MANIFEST)
@@ -272,7 +280,7 @@ manifest-compare-bad:
 # is extracted as grounded shapes with the routed layout, which bounds what floating fill adds, and
 # each mode is timed at the slow and fast corners with sign-off's timer, a session each. The step
 # fails on any negative slack, or on a session that gives no figure.
-FILL_TIMING_DEF ?= $(FLOW_DIR)/9_route.def
+FILL_TIMING_DEF ?= $(FLOW_DIR)/$(FINAL_STAGE).def
 FILL_TIMING_GDS ?= $(FLOW_DIR)/almada_tsdf.gds
 FILL_TIMING_DIR ?= build/fill_timing/a
 FILL_TIMING_LABEL ?= A

@@ -31,6 +31,31 @@ foreach inst [$block getInsts] {
 }
 puts "picture: $labels SRAMs labelled"
 
+# Highlight the cells and nets of a change
+# PICTURE_HIGHLIGHT names a file of 'inst NAME' and 'net NAME' lines. The cells go into the first
+# highlight group and the nets into the second; with PICTURE_WIRES=0 the other signal wires are not
+# drawn, so that the change stands out over the cells.
+set highlighted 0
+if {[info exists ::env(PICTURE_HIGHLIGHT)] && $::env(PICTURE_HIGHLIGHT) ne ""} {
+    set stream [open $::env(PICTURE_HIGHLIGHT)]
+    foreach line [split [read $stream] "\n"] {
+        if {![regexp {^(inst|net) (\S+)$} $line -> kind name]} {
+            continue
+        }
+        # Each escaped bracket of a name becomes two single-character wildcards of the pattern
+        set pattern [string map {"\\\[" "??" "\\\]" "??" "[" "?" "]" "?"} $name]
+        set type [expr {$kind eq "inst" ? "Inst" : "Net"}]
+        set group [expr {$kind eq "inst" ? 0 : 1}]
+        if {[select -type $type -name $pattern -highlight $group] == 0} {
+            error "picture: no $kind $name in the layout"
+        }
+        incr highlighted
+    }
+    close $stream
+    puts "picture: $highlighted cells and nets highlighted"
+}
+set wires [expr {[info exists ::env(PICTURE_WIRES)] ? $::env(PICTURE_WIRES) : 1}]
+
 # Draw the die without the grid or instance names
 # The supply straps cover the whole block at a small size, so only cells and signal wires are drawn.
 set die [$block getDieArea]
@@ -39,7 +64,9 @@ gui::fit
 save_image -area [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
     [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] -width $width \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    -display_option {Misc/Instances/Names false} -display_option {Misc/Labels true} $::env(PICTURE_PNG)
+    -display_option {Misc/Instances/Names false} -display_option {Misc/Labels true} \
+    -display_option [list Nets/Signal [expr {$wires ? "true" : "false"}]] \
+    -display_option [list Nets/Clock [expr {$wires ? "true" : "false"}]] $::env(PICTURE_PNG)
 if {![file exists $::env(PICTURE_PNG)]} {
     error "picture: no $::env(PICTURE_PNG) written"
 }

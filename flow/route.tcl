@@ -12,6 +12,16 @@ foreach {layer adjustment} $routing_layer_adjustments {
 }
 set_dont_use $dont_use_cells
 
+# Keep the spare flops now that the tree is built
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {[string match *spare_gen_sdf* [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr spare_flops
+    }
+}
+puts "route: $spare_flops spare flops kept"
+
 # Clear the congestion markers of an earlier route
 # The router keeps its overflow markers in the database and, when a route adds none, writes the
 # earlier route's markers into the new congestion report (GRT-1279). Delete them and the old report

@@ -92,9 +92,15 @@ proc hilbert_index {size x y} {
 }
 
 # Collect the scan flops by clock port
+# Spare flops have their clock tied low and join no chain until a change takes them into use.
 set flops [dict create]
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[string match *spare_gen_sdf* [$inst getName]]} {
+        incr spare_flops
         continue
     }
     set clock [root_port [[$inst findITerm CLK] getNet]]
@@ -103,6 +109,7 @@ foreach inst [$block getInsts] {
     }
     dict lappend flops $clock $inst
 }
+puts "scan_stitch: $spare_flops spare flops left out of the chains"
 set total 0
 dict for {clock members} $flops {
     puts "scan_stitch: [llength $members] flops on $clock"

@@ -82,14 +82,18 @@ proc spare_number {key} {
 # The spares and their ties keep the anchor's place until legalization, which sets them into the
 # nearest free sites.
 proc place_kit {prefix anchor kit} {
+    return [place_kit_at $prefix {*}[$anchor getLocation] $kit spare]
+}
+
+# Place a kit at a point with its inputs tied low
+proc place_kit_at {prefix x y kit stem} {
     set db [ord::get_db]
     set block [ord::get_db_block]
-    lassign [$anchor getLocation] x y
     set spares {}
     set inputs {}
     foreach master_name $kit {
         set kind [regsub {^sg13g2_} $master_name ""]
-        set name "${prefix}spare_${kind}_[spare_number $prefix$kind]"
+        set name "${prefix}${stem}_${kind}_[spare_number $prefix$stem$kind]"
         set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
@@ -102,9 +106,9 @@ proc place_kit {prefix anchor kit} {
     }
     set ties 0
     for {set first 0} {$first < [llength $inputs]} {incr first $::spare_tie_fanout} {
-        set number [spare_number ${prefix}tie]
-        set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] "${prefix}spare_tie_$number"]
-        set net [odb::dbNet_create $block "${prefix}spare_low_$number"]
+        set number [spare_number ${prefix}${stem}tie]
+        set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] "${prefix}${stem}_tie_$number"]
+        set net [odb::dbNet_create $block "${prefix}${stem}_low_$number"]
         [$tie findITerm L_LO] connect $net
         foreach term [lrange $inputs $first [expr {$first + $::spare_tie_fanout - 1}]] {
             $term connect $net
@@ -193,6 +197,173 @@ if {$driver eq "NULL" || ![string match sg13g2_*df* [[$driver getMaster] getName
 regexp {^(.*\.)[^.]*$} [$driver getName] -> register_prefix
 lappend spare_anchors [list $register_prefix [[$driver findITerm Q] getNet] {sg13g2_nor4_1 sg13g2_and3_1 sg13g2_or2_1}]
 
+# General spares for changes not yet known
+# A kit holds the common functions, with two drives of buffer and a scan flop, and the kits make
+# about 1% of the logic cells, spread over the placed logic by its density.
+# The spare flop's clock, data, scan and reset inputs are tied low: it holds 0 and no clock reaches
+# it. It is left free of dont_touch until the clock tree is built, since a dont_touch flop stops the
+# tree builder, and the scan chains leave it out.
+set general_kit {sg13g2_inv_1 sg13g2_buf_1 sg13g2_buf_4 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1
+    sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_sdfrbpq_1}
+set general_share 0.01
+set general_logic_cells [llength [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getType] eq "CORE" ? $inst : [continue]}
+}]]
+set general_kits [expr {max(1, round($general_share * $general_logic_cells / [llength $general_kit]))}]
+
+# Name the unit of a register: a lane, queue, voxelizer or skid buffer, or a top-level unit
+proc spare_unit {name} {
+    if {[regexp {^((bank|camera)\\?\[[0-9]+\\?\]\.u_[a-z]+)\.} $name -> unit]} {
+        return $unit
+    }
+    if {[regexp {^(u_[a-z_]+)\.} $name -> unit]} {
+        return $unit
+    }
+    return ""
+}
+
+# Split weighted points into clusters by Lloyd's method from spread seeds, and return the centres
+# Each point is {x y weight}.
+proc spare_clusters {points count} {
+    set points [lsort -integer -index 0 [lsort -integer -index 1 $points]]
+    set total 0
+    foreach point $points {
+        incr total [lindex $point 2]
+    }
+    set centres {}
+    set running 0
+    set k 0
+    foreach point $points {
+        incr running [lindex $point 2]
+        while {$k < $count && $running >= ($k + 0.5) * $total / $count} {
+            lappend centres [lrange $point 0 1]
+            incr k
+        }
+    }
+    for {set round 0} {$round < 30} {incr round} {
+        set sums [lrepeat $count {0.0 0.0 0}]
+        foreach point $points {
+            lassign $point x y weight
+            set best 0
+            set best_distance Inf
+            set k 0
+            foreach centre $centres {
+                set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+                if {$distance < $best_distance} {
+                    set best $k
+                    set best_distance $distance
+                }
+                incr k
+            }
+            lassign [lindex $sums $best] sx sy n
+            lset sums $best [list [expr {$sx + $weight * $x}] [expr {$sy + $weight * $y}] [expr {$n + $weight}]]
+        }
+        set moved {}
+        foreach sum $sums centre $centres {
+            lassign $sum sx sy n
+            lappend moved [expr {$n > 0 ? [list [expr {round($sx / $n)}] [expr {round($sy / $n)}]] : $centre}]
+        }
+        if {$moved eq $centres} {
+            break
+        }
+        set centres $moved
+    }
+    return $centres
+}
+
+# Place the general kits after global placement
+# The kits stand at the centres of as many clusters of the placed logic cells, counted in bins of
+# 20 um, so that they follow the logic: a lane's multiplier gets more of them than its registers
+# alone would give. Each kit takes the name of the unit whose register lies nearest to it.
+proc place_general_spares {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set bin [expr {20 * $dbu}]
+    set bins [dict create]
+    set registers {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE" || [string match *spare_* [$inst getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        dict incr bins "[expr {$x / $bin}] [expr {$y / $bin}]"
+        if {[$master isSequential]} {
+            set unit [spare_unit [$inst getName]]
+            if {$unit ne ""} {
+                lappend registers [list $x $y $unit]
+            }
+        }
+    }
+    set points {}
+    dict for {key weight} $bins {
+        lassign $key bx by
+        lappend points [list [expr {$bx * $bin + $bin / 2}] [expr {$by * $bin + $bin / 2}] $weight]
+    }
+
+    set count 0
+    set kits 0
+    set centres [spare_clusters $points $::general_kits]
+    set kit_units [dict create]
+    foreach centre $centres {
+        lassign $centre x y
+        set unit ""
+        set best Inf
+        foreach register $registers {
+            set distance [expr {abs($x - [lindex $register 0]) + abs($y - [lindex $register 1])}]
+            if {$distance < $best} {
+                set best $distance
+                set unit [lindex $register 2]
+            }
+        }
+        incr count [place_kit_at "${unit}." $x $y $::general_kit spare_gen]
+        dict incr kit_units $unit
+        puts [format "spares: general kit %d of %s at %.1f %.1f um" $kits $unit \
+            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        incr kits
+    }
+    dict for {unit number} $kit_units {
+        puts "spares: $number general kits in $unit"
+    }
+
+    # Free the spare flops for the tree builder
+    foreach inst [$block getInsts] {
+        if {[string match *spare_gen_sdf* [$inst getName]]} {
+            $inst setDoNotTouch 0
+        }
+    }
+
+    # Measure how far each register and each logic bin is from its nearest kit
+    set distances {}
+    foreach register $registers {
+        lassign $register x y
+        set best Inf
+        foreach centre $centres {
+            set best [expr {min($best, abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]))}]
+        }
+        lappend distances [expr {$best / $dbu}]
+    }
+    set distances [lsort -real $distances]
+    set pitch {}
+    foreach centre $centres {
+        set best Inf
+        foreach other $centres {
+            if {$other ne $centre} {
+                set best [expr {min($best, abs([lindex $centre 0] - [lindex $other 0]) + abs([lindex $centre 1] - [lindex $other 1]))}]
+            }
+        }
+        lappend pitch [expr {$best / $dbu}]
+    }
+    set pitch [lsort -real $pitch]
+    puts [format "spares: %d general kits of %d cells, %d cells with their ties, for %d logic cells (%.2f%%)" \
+        $kits [llength $::general_kit] $count $::general_logic_cells [expr {100.0 * $kits * [llength $::general_kit] / $::general_logic_cells}]]
+    puts [format "spares: register to nearest general kit, median %.1f um, 95th percentile %.1f um, largest %.1f um (Manhattan)" \
+        [lindex $distances [expr {[llength $distances] / 2}]] [lindex $distances [expr {int(0.95 * [llength $distances])}]] [lindex $distances end]]
+    puts [format "spares: general kit to nearest general kit, median %.1f um, smallest %.1f um, largest %.1f um (Manhattan)" \
+        [lindex $pitch [expr {[llength $pitch] / 2}]] [lindex $pitch 0] [lindex $pitch end]]
+    return $count
+}
+
 # Place the kits after global placement
 # A lane's tie test goes beside the fraction adder's carry, which sits by the rows. The two cells
 # of the new select go beside the driver of the integer sum's sign, the select's latest input,
@@ -206,6 +377,8 @@ proc place_spares {} {
         incr count $placed
         puts "spares: $placed cells beside [$driver getName]"
     }
+
+    incr count [place_general_spares]
 
     # Connect the supplies and legalize
     global_connect

@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/views"}]
-set views_database [expr {[info exists ::env(VIEWS_DATABASE)] ? $::env(VIEWS_DATABASE) : "$flow_dir/9_route.odb"}]
+set views_database [expr {[info exists ::env(VIEWS_DATABASE)] ? $::env(VIEWS_DATABASE) : "$flow_dir/11_ready.odb"}]
 set session $::env(VIEWS_SESSION)
 file mkdir $views_dir
 puts "views: session $session from $views_database into $views_dir"

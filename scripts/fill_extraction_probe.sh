@@ -18,17 +18,17 @@ mkdir -p "$out"
 
 # Fill boxes of the delivered GDS, and the DEF that holds them as fill
 "$python" scripts/fill_rects.py build/flow/almada_tsdf.gds "$out/fill_boxes.txt"
-EXTRACT_DEF=build/flow/9_route.def EXTRACT_SPEF="$out/dbfill" EXTRACT_FILL="$out/fill_boxes.txt" \
-    EXTRACT_FILL_KIND=fill EXTRACT_WRITE_DEF="$out/9_route_filled.def" FLOW_THREADS=1 \
+EXTRACT_DEF=build/flow/11_ready.def EXTRACT_SPEF="$out/dbfill" EXTRACT_FILL="$out/fill_boxes.txt" \
+    EXTRACT_FILL_KIND=fill EXTRACT_WRITE_DEF="$out/11_ready_filled.def" FLOW_THREADS=1 \
     openroad -no_init -exit flow/extract.tcl > "$out/dbfill.log" 2>&1
-EXTRACT_DEF=build/flow/9_route.def EXTRACT_SPEF="$out/ground" EXTRACT_FILL="$out/fill_boxes.txt" \
+EXTRACT_DEF=build/flow/11_ready.def EXTRACT_SPEF="$out/ground" EXTRACT_FILL="$out/fill_boxes.txt" \
     FLOW_THREADS=1 openroad -no_init -exit flow/extract.tcl > "$out/ground.log" 2>&1
-echo "probe: $(grep -c . "$out/fill_boxes.txt") fill boxes, $(grep '^FILLS' "$out/9_route_filled.def")"
+echo "probe: $(grep -c . "$out/fill_boxes.txt") fill boxes, $(grep '^FILLS' "$out/11_ready_filled.def")"
 
 # Sign-off's parasitics of both DEF files, side by side
 for variant in plain filled; do
-    def=build/flow/9_route.def
-    [ "$variant" = filled ] && def="$out/9_route_filled.def"
+    def=build/flow/11_ready.def
+    [ "$variant" = filled ] && def="$out/11_ready_filled.def"
     sed -e "s|^def = .*|def = \"$def\"|" -e "0,/^design = /s||name = \"fill_probe_$variant\"\n&|" \
         signoff/almada_tsdf.toml > "$out/probe_$variant.toml"
     signoff run "$out/probe_$variant.toml" --only parasitics --out "$out/signoff_$variant" \

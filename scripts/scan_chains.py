@@ -141,6 +141,17 @@ def main():
     flops = netlist.flops()
     print(f"scan_chains: {args.netlist}: {len(netlist.cells)} cells, {len(flops)} scan flops")
 
+    # Set the spare flops apart: a spare's clock is tied low and its output is open
+    spares = []
+    for flop in flops:
+        cell, pins = netlist.cells[flop]
+        driver = netlist.driver.get(pins.get("CLK"))
+        tied = driver is not None and netlist.cells[driver[0]][0] == "sg13g2_tielo"
+        if tied and not netlist.loads.get(pins.get("Q")):
+            spares.append(flop)
+    flops = [flop for flop in flops if flop not in set(spares)]
+    print(f"scan_chains: {len(spares)} spare flops with the clock tied low and the output open, on no chain")
+
     # Trace each chain
     faults = []
     chains = []

@@ -82,7 +82,8 @@ mkdir -p build/signoff_all build/signoff_deck
 
 # Build revision A to GDS and its hand-off views, and revision B by ECO
 step flow make gds views THREADS="$THREADS"
-step eco-b make eco-b-gds eco-b-views eco-b-equiv eco-b-synth eco-b-test eco-b-count eco-b-except-check THREADS="$THREADS"
+step eco-b make eco-b-gds eco-b-views eco-b-equiv eco-b-synth eco-b-test eco-b-count eco-b-count-bad THREADS="$THREADS"
+step base-layers make base-layers base-layers-bad THREADS="$THREADS"
 
 # Sign off both revisions, then start the whole deck on both delivered GDS files
 # The deck runs go beside the project's own checks, not beside the sign-off runs: two whole runs

@@ -9,7 +9,7 @@ related_clocks = [["clk_core", "clk_reg"]]
 
 [files]
 synth = "build/synth/almada_tsdf.v"
-def = "build/flow/9_route.def"
+def = "build/flow/11_ready.def"
 gds = "build/flow/almada_tsdf.gds"
 
 [[macro]]

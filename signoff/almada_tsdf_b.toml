@@ -119,37 +119,14 @@ to_ns = "workload_end_ns"
 # signoff/almada_tsdf_b_deck.toml runs them alone, with the density rules, for a drc run of its own.
 
 # Frozen layout of revision A
-# The ECO rewires spares in place, so ports, pins, outline, clock tree and placement stay, and the
-# grid's straps on TopMetal1 keep their shapes. Metal5 carries both straps and signal wires, so it
-# is left out. The cells under except are those that the ECO's timing repair shifted by a few
-# sites to make room for larger cells. The list is generated from the ECO's change list by
-# eco/frozen_except.py (make eco-b-except), and make signoff checks it against the ECO it runs.
+# Revision B is a metal-only stepping of revision A: the ECO rewires spares that revision A holds,
+# so ports, pins, outline, clock tree, placement and the base layers stay, and the grid's straps on
+# TopMetal1 keep their shapes. Metal5 carries both straps and signal wires, so it is left out.
 [frozen]
-start = "$flow/9_route.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+start = "$flow/11_ready.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 layers = ["TopMetal1", "TopVia1"]
-except = ["_34829_", "_35497_", "_35661_", "_35751_", "_36184_", "_36199_", "_36289_", "_36523_",
-          "_36533_", "_36773_", "_38257_", "_38331_", "_38897_", "_39309_", "_39346_", "_39560_",
-          "_39818_", "_40146_", "_40201_", "_40877_", "_40882_", "_41647_", "_41864_", "_41866_",
-          "_41954_", "_42067_", "_42415_", "_42473_", "_42603_", "_42883_", "_42900_", "_42942_",
-          "_43046_", "_43048_", "_43071_", "_43304_", "_43305_", "_43380_", "_43392_", "_44702_",
-          "_44959_", "_45298_", "_45406_", "_45848_", "_46018_", "_46074_", "_46753_", "_46920_",
-          "_47145_", "_47387_", "_47500_", "_47527_", "_47845_", "_48180_", "_48579_", "_48615_",
-          "_48623_", "_48637_", "_48652_", "_48653_", "_48699_", "_49329_", "_49422_", "_50470_",
-          "_51231_", "_51234_", "_51237_", "_51243_", "_51248_", "_51256_", "_51278_", "_51304_",
-          "_51320_", "_51325_", "_51514_", "_51606_", "_51609_", "_51632_", "_51635_", "_51701_",
-          "_51863_", "_52324_", "_52340_", "_52677_", "_52705_", "_59784_",
-          'bank\[0\].u_lane.spare_nor2b_1_0', 'bank\[0\].u_lane.spare_or2_1_0',
-          'bank\[0\].u_lane.spare_tie_6', 'bank\[3\].u_lane.spare_or2_1_0',
-          'bank\[6\].u_lane.spare_or2_1_0', "fanout11311", "fanout13827", "fanout13903",
-          "hold13512", "load_slew11999", "rebuffer12110", "rebuffer3032", "rebuffer3044",
-          "rebuffer3046", "rebuffer3088", "rebuffer3225", "rebuffer3298", "rebuffer5195",
-          "rebuffer5220", "rebuffer5471", "rebuffer5478", "rebuffer5595", "rebuffer5601",
-          "rebuffer5607", "rebuffer5648", "rebuffer6411", "rebuffer6421", "rebuffer6430",
-          "rebuffer6433", "rebuffer6434", "rebuffer6436", "rebuffer6437", "rebuffer6438",
-          "rebuffer6440", "rebuffer6540", "rebuffer6614", "rebuffer6616", "rebuffer7957",
-          "rebuffer8008", "rebuffer8782", "rebuffer8822", "rebuffer8959", "rebuffer8961"]
-reason = "revision B is a spare-cell ECO on the routed revision A database, with floorplan, macros, grid and clock tree frozen; timing repair on the new selects' paths resized and shifted the cells under except"
+reason = "revision B is a metal-only ECO on the routed revision A database, which rewires spares alone, with floorplan, macros, grid, clock tree and every cell frozen"
 
 # ECO budget of the specification
 [[goal]]

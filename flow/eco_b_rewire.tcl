@@ -92,7 +92,8 @@ proc touch {net} {
 }
 
 # Free a spare's inputs from their ties
-# A tie left without loads loses its net and stays in place with its output open.
+# A tie left without loads keeps its net, which then holds its output alone and needs no wire, so
+# that the tie stays in place and in the netlist as it was.
 proc untie_spare {spare} {
     $spare setDoNotTouch 0
     foreach term [$spare getITerms] {
@@ -105,16 +106,42 @@ proc untie_spare {spare} {
                     odb::dbWire_destroy [$net getWire]
                 }
                 set ::touched_nets [lsearch -all -inline -not -exact $::touched_nets $net]
-                set tie [[lindex [$net getITerms] 0] getInst]
-                $tie setDoNotTouch 0
-                [lindex [$net getITerms] 0] disconnect
-                $tie setDoNotTouch 1
-                odb::dbNet_destroy $net
+                $net setDoNotTouch 1
             } else {
                 touch $net
             }
         }
     }
+}
+
+# Find the net of the nearest tie-high cell of revision A that drives loads
+# Revision A ties the SRAMs' delay pins high beside each lane, so a lane's bias can join such a net
+# in metal alone, and no spare tie has to come into the netlist.
+proc live_high_net {anchor} {
+    lassign [$anchor getLocation] x y
+    set best NULL
+    set best_distance 0
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_tiehi" || [string match *spare_* [$inst getName]]} {
+            continue
+        }
+        set net [[$inst findITerm L_HI] getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] < 2} {
+            continue
+        }
+        lassign [$inst getLocation] tie_x tie_y
+        set distance [expr {abs($tie_x - $x) + abs($tie_y - $y)}]
+        if {$best eq "NULL" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq "NULL"} {
+        error "eco_b: no tie-high net of revision A near [$anchor getName]"
+    }
+    puts [format "eco_b:   bias of %s joins %s, %.1f um away" [$anchor getName] [$best getName] \
+        [expr {double($best_distance) / $::dbu}]]
+    return $best
 }
 
 # Take the free spare of a function nearest to an anchor cell
@@ -392,14 +419,27 @@ proc rewire_revision_b {} {
         wire_pins $cell [list A $carry B $round_tie X $select]
         dict set ::new_selects $prefix [output_pin $cell]
 
-        # Tie the bias high from a spare
-        # The old tie stays in place with its output open, so no cell moves.
+        # Tie the bias high: its loads join the nearest tie-high net of revision A, and the old tie
+        # keeps the bias net alone, so no cell comes or goes
         set bias_tie [$block findInst "${prefix}round_bias_tie"]
         set bias [[$bias_tie findITerm L_LO] getNet]
         $bias setDoNotTouch 0
-        [$bias_tie findITerm L_LO] disconnect
-        set cell [take_spare sg13g2_tiehi $bias_tie]
-        wire_pins $cell [list L_HI $bias]
+        set high [live_high_net $bias_tie]
+        foreach term [$bias getITerms] {
+            if {[$term isInputSignal]} {
+                set load [$term getInst]
+                set keep [$load isDoNotTouch]
+                $load setDoNotTouch 0
+                $term disconnect
+                $term connect $high
+                $load setDoNotTouch $keep
+            }
+        }
+        if {[$bias getWire] ne "NULL"} {
+            odb::dbWire_destroy [$bias getWire]
+        }
+        $bias setDoNotTouch 1
+        touch $high
     }
 
     # Turn on the revision bits

@@ -252,7 +252,7 @@ correlation:
 # Manifest of both revisions' hand-off files
 # make manifest-compare compares it with the committed manifest of the release, RELEASE_MANIFEST.
 MANIFEST ?= build/manifest.tsv
-RELEASE_MANIFEST ?= runs/manifest_1.1.tsv
+RELEASE_MANIFEST ?= runs/manifest_1.2.tsv
 MANIFEST_ARGS = --revision A $(VIEWS_DIR) $(FLOW_DIR)/$(FINAL_STAGE).def --revision B $(ECO_B_VIEWS) $(ECO_B_DIR)/eco_b.def
 .PHONY: manifest-compare manifest-compare-bad
 manifest:

@@ -41,7 +41,10 @@ their number in the runs table.
      - model tests (worked cases, tree formulation against the rounding
        definition), bench ``lane`` and lane unit test (both revisions), the
        revision-B sign-off (101 instances added or moved, run 12, and
-       *Revision B ECO*)
+       *Revision B ECO*); from release 1.2 a metal-only ECO, with sign-off's
+       ``[frozen]`` keeping ``base_layers``, ``make eco-b-count`` counting no
+       cell changed and ``make base-layers`` comparing the GDS files (run 28,
+       *Metal-only revision B, release 1.2*)
    * - R4
      - With equal sequences camera 0 wins every shared bank and camera 1
        starves.

@@ -90,13 +90,18 @@ Revisions
 ---------
 
 The two revisions have the same outline, pins and supplies, so you can place
-either one. At the AXI4-Lite inputs, revision B's timing model has 1.052 ns less
-setup slack at the slow corner than revision A's (+5.141 against +6.193 ns, run
-24). Elsewhere the two models agree within 13 ps. The
-ECO's change of the ID register loads the input buffer of ``s_axi_araddr[7]``,
-which lies on the path from the read address to the read data register. Software
-tells them apart by the ID register at offset 0x28, whose bits 15:8 hold the
-revision and bits 7:0 the bank count.
+either one. From release 1.2, revision B is a metal-only stepping of revision A:
+the same cells in the same places, the same fill cells, and the same GDS on every
+layer below Metal1, Activ fill included (``make base-layers``). Only Metal1 to
+Metal5, Via1 to Via4 and the TopMetal1 fill differ, so a chip that tapes out
+revision A steps to revision B with those masks alone. Revision B rewires 203 of
+revision A's spares, and ties each lane's bias high from the nearest tie-high
+cell of the SRAM's delay pins, for the rounding and the ID register (see *Spares and
+metal-only changes*). The two timing models differ at the AXI4-Lite inputs,
+since the ID register's change loads the address decode; ``make model-compare``
+and ``make eco-b-model-compare`` compare each with its own flat block. Software
+tells the revisions apart by the ID register at offset 0x28, whose bits 15:8 hold
+the revision and bits 7:0 the bank count.
 
 .. list-table::
    :header-rows: 1
@@ -110,6 +115,75 @@ revision and bits 7:0 the bank count.
    * - B
      - rounded to nearest, ties away from zero, saturated after rounding
      - 0x0000_0B0A
+
+Spares and metal-only changes
+-----------------------------
+
+Revision A carries three sets of spare cells. Each spare's inputs are tied low by
+an ``sg13g2_tielo`` beside it (at most 8 inputs a tie) and its output is open;
+each is ``dont_touch`` in the database. The run record *Metal-only revision B,
+release 1.2* gives the figures below and how they were chosen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set
+     - Names
+     - Cells
+     - For
+   * - Rounding kit
+     - ``bank[n].u_lane.spare_*`` and ``u_regs.spare_*``
+     - 213 gates (XOR2, AND3, AND4, NOR2B, OR2, NOR4, TIEHI; 22 of them at drive 2,
+       as revision B needs) and 72 ties
+     - revision B's rounding and ID change, beside the cells that it rewires;
+       revision B leaves the 10 TIEHI spares unused
+   * - Revision B's buffers
+     - ``spare_eco_*``
+     - 110 buffers, inverters and delay cells, each with its own tie
+       (``spare_eco_*_tie``)
+     - the buffers that revision B's new select nets need, where the change's
+       trial placed them
+   * - General spares
+     - ``<unit>.spare_gen_<kind>_<n>``, ties ``<unit>.spare_gen_tie_<n>``
+     - 42 kits of 10 cells (420 cells, 1.06% of the 39,765 logic cells of
+       synthesis) and 126 ties
+     - changes that are not known yet
+
+Each general kit holds one each of ``sg13g2_inv_1``, ``sg13g2_buf_1``,
+``sg13g2_buf_4``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``,
+``sg13g2_o21ai_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1`` and the scan flop
+``sg13g2_sdfrbpq_1``. The kits stand at the centres of 42 clusters of the placed
+logic, so they follow its density: the lanes hold 24 of them, the queues 7, the
+voxelizers 4, the router 2, the engine 2, and one skid buffer, the control and
+the register file one each. Half of the registers lie within 110 um of a kit, 95%
+within 182 um and all within 412 um (Manhattan); neighbouring kits stand 146 to
+589 um apart, 208 um at the median. ``<unit>`` is the unit of the register
+nearest to the kit, such as ``bank[3].u_lane``; the cells themselves are flat.
+
+The spare flop's ``CLK``, ``D``, ``SCD``, ``SCE`` and ``RESET_B`` are tied low,
+so it is held in reset and no clock reaches it. The 42 spare flops are on no
+scan chain and are not sinks of the clock tree; the scan trace lists them apart
+(``scripts/scan_chains.py``).
+
+A metal-only change takes a spare into use like this:
+
+#. Take the spare's inputs off its tie's net. A tie that keeps no load stays in
+   place with its output open.
+#. Connect its inputs and output to the change's nets, and route the touched
+   nets again. No cell is added, removed, sized or moved, and fill cells stay.
+#. A spare flop also joins the nearest leaf of its clock's tree: connect ``CLK``
+   to a leaf buffer's output net that drives fewer than 8 sinks, since the
+   library's fanout limit of 8 binds clock nets too. Connect ``RESET_B`` to the
+   reset net of the flops beside it, ``SCE`` to the ``scan_en`` net that they
+   use, and put the flop into their chain: its ``SCD`` takes the ``Q`` of the
+   flop before it and its ``Q`` drives the ``SCD`` of the flop after it. The
+   chain then grows by one flop, which the shift test and the tester's pattern
+   must know.
+#. Sign the new revision off against the old one's routed database with
+   ``[frozen]`` keeping ``base_layers`` (the same cells in the same places), and
+   compare the two GDS files below Metal1 (``make base-layers``). A spare flop
+   taken into use adds a sink to the clock tree, so ``clock_tree`` then needs
+   that flop under ``except``.
 
 Clocks
 ------
@@ -213,7 +287,8 @@ Scan chains
 
 The layout flow stitches the scan chains, so they exist only in its netlists
 (``scan_out`` is 0 in the RTL). Both revisions have the same 16 chains, none of
-them inverting, with 6,958 scan flops. The table is generated by
+them inverting, with 6,958 scan flops; the 42 spare flops are on no chain. The
+table is generated by
 ``python3 scripts/scan_chains.py build/views/almada_tsdf.v``, which traces each
 chain of the netlist that the views write from the routed layout.
 
@@ -327,9 +402,10 @@ Power
 -----
 
 At the typical corner (1.20 V, 25 C), on the testbench's spread-scene workload at
-120 MHz and 60 MHz, revision A draws 91.4 mW, including 0.015 mW of leakage, and
-revision B 91.3 mW (sign-off run 21). The activity covers 20.3 us of the run and comes from a
-simulation without cell delays, so glitch power is left out.
+120 MHz and 60 MHz, revision A of release 1.2 draws 91.85 mW and revision B
+91.71 mW (sign-off run 28); the split below is that of release 1.0's revision A
+(sign-off run 21, 91.41 mW). The activity covers 20.3 us of the run and comes from
+a simulation without cell delays, so glitch power is left out.
 
 .. list-table::
    :header-rows: 1
@@ -354,7 +430,9 @@ The block is delivered filled. Its GDS holds the kit's filler shapes in the top
 cell, on the filler datatype, on Activ, Metal1 to Metal5 and TopMetal1. Each of
 those layers meets the kit's global and 800 um window density limits over the
 block on its own (run record *Fill and timing, release 1.1*). The figures below
-are for revision A; revision B is within 0.8 points on every layer.
+are for revision A of release 1.1; revision B was within 0.8 points on every
+layer. ``make signoff`` checks the limits again on both layouts of each release
+(``make density``, ``make eco-b-density``).
 
 .. list-table::
    :header-rows: 1
@@ -405,7 +483,7 @@ layer from the wires of *guarded* nets, and it stays out of their shadow, 0.42 u
 either side, on every other metal layer. Guarded nets are those of the paths
 within 0.75 ns of the worst setup slack and within 0.05 ns of the worst hold
 slack, with the clock branch of each such path that is its own (for revision A
-2,512 nets in functional mode and 393 more in scan shift). Revision B's fill is
+2,512 nets in functional mode and 393 more in scan shift in release 1.1). Revision B's fill is
 made after its ECO, around its own wires and guarded nets. The per-layer
 distances come from the kit's extraction rules: at 0.42 um a neighbour doubles a
 wire's fringe capacitance, and at 2.1 um it adds 4 to 6%.
@@ -428,6 +506,6 @@ record *Does sign-off extract fill?*). The timing that sign-off judges is
 therefore that of the block without fill, and ``make signoff`` bounds the fill
 itself. It extracts each revision with its delivered metal fill as grounded
 shapes and times both modes at the slow and fast corners. With the fill,
-revision A has +0.771 ns of setup and +0.034 ns of hold slack, and revision B
-+0.200 and +0.033 ns (functional mode; the worst of both modes). The views'
+revision A of release 1.2 has +0.619, +0.027 ns of setup and hold slack, and revision B
++0.199, +0.026 ns (the worst of both modes, run 28). The views'
 SPEF files are extracted without fill, like sign-off's.

@@ -1,6 +1,111 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is the commit that records run 28 (the README names it). It
+delivers the same two revisions, with the same RTL, outline, pins and targets as
+release 1.1, but revision B is now a metal-only stepping of revision A: a chip
+team that tapes out revision A makes revision B by changing only the metal and
+via masks. The ECO record is the run record *Metal-only revision B, release 1.2*.
+Its release run, ``make signoff`` on a fresh clone, has not been run: the
+rebuild from committed files, the comparison with ``runs/manifest_1.2.tsv`` and
+the whole deck on the 1.2 GDS files are open.
+
+Changes
+~~~~~~~
+
+* **Revision B changes metal only.** Against revision A's final database it
+  adds, removes, resizes and moves no cell; it rewires 203 of revision A's
+  spares, ties each lane's bias to a tie-high net that revision A already has,
+  and routes the touched nets again. A tie left without loads keeps its net, so
+  that sign-off counts no cell added or removed. Sign-off's ``[frozen]`` now keeps
+  ``base_layers`` with placement, clock tree, pins, pin order, outline and the
+  TopMetal1 grid, and has no ``except`` list. ``make eco-b-count`` counts 0
+  instances added, removed, sized or moved and 0 fill cells changed.
+* **The GDS files are equal below Metal1.** Sign-off's ``base_layers`` compares
+  the databases and not the GDS: its frozen check passed on a revision B GDS with
+  an added Activ box (``make frozen-gds-probe``). ``make signoff`` therefore
+  compares the two delivered GDS files on all 11 layers below Metal1, Activ fill
+  included (``make base-layers``), and shows the comparison failing on that box.
+  The masks that differ are Metal1 to Metal5, Via1 to Via4, TopVia1 and
+  TopMetal1 (fill only there); every layer below Metal1 is shared.
+* **Revision A built for the change.** A trial stage applies revision B's change
+  to the routed revision A and repairs it; revision A then takes the trial's
+  sizes (1,501 cells) and buffers (344, all on revision A's own nets) as its own
+  cells before its final stage, ``11_ready``. Revision A's figures changed as the
+  table below shows, and it meets every target.
+* **General spares.** Revision A carries 42 kits of inverter, two buffers,
+  NAND2, NOR2, AOI21, OAI21, MUX2, XOR2 and a scan flop (420 cells, about 1% of
+  the logic), spread over its logic, inputs tied low and outputs open. The
+  integration notes list them and how a metal-only change takes one into use.
+* **Pictures.** The README's picture is 1,800 pixels wide and shows the placed
+  cells, so that each lane's logic stands apart beside its SRAM. The run record
+  shows revision B's change over revision A's layout.
+* **Release names.** A fresh clone holds no tags, so the README and these notes
+  name each release by its commit.
+
+Figures
+~~~~~~~
+
+From run 28 (sign-off with ``--record`` on the layouts of commit 7231bc3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision A
+     - Revision B
+   * - Sign-off verdict (run 28, with ``--record``)
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - Setup, slow corner, without fill (sign-off)
+     - +0.621 ns
+     - +0.204 ns
+   * - Hold, fast corner, without fill (sign-off)
+     - +0.029 ns
+     - +0.029 ns
+   * - Setup and hold with the delivered fill, grounded
+     - +0.619, +0.027 ns
+     - +0.199, +0.026 ns
+   * - Static IR drop
+     - 0.067%
+     - 0.066%
+   * - Power, typical corner, spread-scene workload
+     - 91.85 mW
+     - 91.71 mW
+   * - Standard-cell area
+     - 896,560 um2
+     - 896,560 um2
+   * - ECO: instances added, removed, resized, moved
+     -
+     - 0, 0, 0, 0 (sign-off and ``make eco-b-count``)
+
+Open items
+~~~~~~~~~~
+
+* **Release run.** ``make signoff`` on a fresh clone of the release commit has
+  not been run for 1.2, so its step list, the manifest comparison and the whole
+  deck (main, extra and density rules) on the 1.2 GDS files are open. Sign-off's
+  own ``drc`` check, with the release 1.1 rule set, ran in run 28.
+* **Sign-off's extraction leaves fill out.** Tried again with sign-off 1.6d in
+  run 28: each corner's SPEF with the fill in the database equals the one without
+  it but for ``*DATE``. The ``tool:`` rows ``fill_timing:almada_tsdf`` and
+  ``fill_timing:almada_tsdf_b`` stay in ``signoff/pending``, and the
+  grounded-fill bound of ``make signoff`` stands in.
+* **Sign-off's ``base_layers`` reads no GDS.** The project's own comparison of
+  the GDS files stands beside it.
+* **Revision B's margin** is +0.204 ns at the slow corner. Its worst path ends
+  at an SRAM data pin through a hold delay cell that the trial's repair put on
+  the pin's shared net; the run record names what to try next.
+* **Revision A's power** rose to 91.85 mW (91.42 mW in 1.1) with the cells
+  sized and buffers added for revision B.
+* **TopMetal2 density (TM2.c)**, **size** (+28% on the first estimate of 31,000
+  cells), **one surviving mutant**, **the Murphi models' loop forms**, **timing
+  models and port budgets** and **the paths between the two clocks**: as in
+  release 1.1 below.
+
 Release 1.1
 -----------
 

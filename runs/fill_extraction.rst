@@ -64,3 +64,15 @@ reads holds none. Putting it into the database as well would add nothing to the
 timing. Sign-off's drc check then compares the GDS with a database that lacks the
 fill. That check passed in run 24, since its ``gds/wires`` item looks for the
 database's shapes in the GDS and not the reverse.
+
+Run 28: tried again on release 1.2's revision A
+-----------------------------------------------
+
+``scripts/fill_extraction_probe.sh`` ran again with sign-off 1.6d on revision A's
+final layout of release 1.2 (``build/flow/11_ready.def``, commit 657c3a8), with
+the 855,646 metal fill boxes of its delivered GDS written into the DEF as fill.
+Sign-off's database held them (``FILLS 855646``), and each corner's SPEF equalled
+the one without fill but for its ``*DATE`` line: 563.25 pF of net capacitance at
+the slow corner either way, against 610.02 pF (+8.3%) with the fill extracted as
+grounded shapes by the flow's extraction. The tool fault stands, and so do the
+two ``tool:`` rows of ``signoff/pending``.

@@ -280,5 +280,26 @@ slow corners. Figures from the router's own estimate are marked "flow", those fr
      - 877,565 / 878,480
      - :doc:`release_1.1`
 
+   * - 27
+     - 10
+     - trials of revision B as a metal-only change: repair aims and kinds in a trial on the routed revision A, in scratch folders
+     - +0.624 (flow, A); B's trial from -0.705 to +0.613
+     - 0
+     - +0.004 (flow)
+     - 0
+     -
+     -
+     - :doc:`metal_only_b`
+   * - 28
+     - 10
+     - release 1.2's layouts (commit 7231bc3): revision A made ready by the trial, with general spares; revision B metal-only; both with ``--record``; fill probe tried again
+     - +0.621 / +0.204 (sign-off)
+     - 0
+     - +0.029 / +0.029
+     - 0
+     - 0
+     - 896,560 / 896,560
+     - :doc:`metal_only_b`, :doc:`fill_extraction`
+
 The cycle match of the restructured RTL against the first release is recorded
 in :doc:`cycle_match`.

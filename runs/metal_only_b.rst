@@ -1,0 +1,270 @@
+Metal-only revision B, release 1.2
+==================================
+
+Runs 27 and 28. Release 1.1 made revision B from revision A's routed database by
+rewiring the spares placed for the rounding change, but its timing repair then
+resized 123 cells, added 4 and shifted 129 (``[frozen] except`` listed them), so
+revision B needed base-layer masks of its own. Release 1.2 makes revision B a
+metal-only stepping of revision A: B adds, removes, resizes and moves no cell,
+and changes only wires, vias and metal fill. Revision A is built for that change
+and carries general spares for changes not yet known. The RTL is unchanged.
+
+Method
+------
+
+The flow gains two stages after routing (``flow/flow.mk``, target ``route``).
+
+``10_trial`` (``flow/b_trial.tcl``)
+    applies revision B's change to a copy of the routed revision A (9_route) on
+    its spares, exactly as the ECO does (``flow/eco_b_rewire.tcl``), routes it,
+    and repairs the new paths to a setup aim of 0.45 ns in up to three rounds.
+    Repair sizes cells up anywhere but buffers only in the *cone* of the new
+    selects (from each lane's integer sign and select through the select's
+    buffers and the result multiplexer to the registers and SRAM pins); it
+    moves, clones, swaps and removes nothing, and holds registers and the SRAM
+    read nets. Slew, capacitance and fanout limits are repaired too. Hold is
+    padded before the cone. The stage writes the plan ``10_trial.txt``: the
+    spares that the change takes, in order, the cells to size, and each added
+    buffer with its place, nets and loads.
+
+``11_ready`` (``flow/b_ready.tcl``), revision A's final layout
+    takes the plan into the routed revision A: each planned cell gets its new
+    master, and each tree of planned buffers whose root net revision A has, with
+    all its loads on that net, becomes revision A's own cells; any other tree
+    would stand as tied-off spares (``11_ready_spares.txt``). The changed cells
+    are legalized around the locked rest and their nets, with those of shifted
+    neighbours, routed again. Hold is then repaired on the extracted wires with
+    the cone and the planned cells held, so that the padding neither undoes the
+    plan's sizes nor lies on revision B's setup paths, and any broken limit is
+    repaired.
+
+The ECO (``flow/eco_revision_b.tcl``) then reads 11_ready, takes the spares in
+the trial's order, wires any plan spares, routes the touched nets, and fails if
+any cell was added, removed, sized or moved. ``make eco-b-count`` (project's
+count, ``--metal-only``) and sign-off's ``[frozen]`` with ``base_layers`` judge
+the result, and ``make base-layers`` compares the two delivered GDS files below
+Metal1.
+
+Attempts (run 27)
+-----------------
+
+Run 27 is the set of trials that chose the method, in scratch folders, on the
+routed revision A with its general spares (flow's extraction: setup +0.624 ns,
+hold +0.004 ns), with the working tree that became commit 657c3a8. After the
+rewiring alone, the new selects missed by 0.705 ns (bank 0): the integer sum's
+sign, the latest signal of the lane, now passes the tie logic, the select's
+buffers, the ``a22oi_1`` multiplexer and an ``o21ai_1`` before the long net to
+the SRAM data pin, and the library has those two cells in one drive only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Repair in the trial
+     - Cells sized, buffers added
+     - Trial's worst slack of B (ns)
+     - Result
+   * - 1
+     - aim revision A's worst slack (0.624 ns), sizing and buffering anywhere
+     - 1,144, 1,150
+     - +0.613
+     - rejected: buffers on the multiplier's input nets
+   * - 2, 3
+     - aim 0.3 and 0.5 ns, sizing only
+     - 151, 10 hold cells
+     - +0.022, +0.001
+     - stops at the one-drive cells
+   * - 4
+     - aim 0.3 ns, sizing and few-cell buffering
+     - 151, 10 hold cells
+     - +0.021
+     - as 2
+   * - 5
+     - aim 0.3 ns, buffering anywhere
+     - 397, 792
+     - +0.316
+     - rejected: again the multiplier's inputs
+   * - 6
+     - aim 0.3 and 0.45 ns, buffering in the cone, few cells at a time
+     - 120, 10 hold cells
+     - -0.035, -0.108
+     - stops short
+   * - 7
+     - aim 0.3 ns, buffering in the cone, sizing anywhere
+     - 1,396, 237
+     - +0.322
+     - metal-only B: first -0.215 ns (revision A's own hold repair turned a
+       planned ``buf_4`` on bank 2's path into a delay cell), then +0.083 ns
+       with the cone and planned cells held during that repair; the trial's
+       margin shrank by 0.08 to 0.24 ns by lane on the way to the final layout
+   * - 8
+     - aim 0.45 ns, as 7
+     - 1,703, 299
+     - +0.446
+     - metal-only B +0.347 ns, but sign-off's electrical check failed: inverter
+       pairs split into an own inverter and spares left 9 nets of revision A
+       with a fanout of 9, and one net at 312 fF (limit 300)
+   * - 9
+     - as 8, trees of buffers taken whole, limits repaired in the trial and
+       in revision A
+     - 1,631, 309
+     - +0.393
+     - metal-only B +0.295 ns, sign-off PASS for both (commit 657c3a8), but
+       sign-off's frozen figures counted 10 cells added and 82 removed: the 10
+       spare tie-high cells that came into the netlist and the ties whose nets
+       the ECO destroyed, though no cell changed in the layout
+   * - 10 (run 28)
+     - as 9; a tie left without loads keeps its net, and each lane's bias
+       joins revision A's nearest tie-high net (the SRAM's delay-pin ties)
+       instead of a spare tie-high
+     - 1,501, 344
+     - +0.372
+     - metal-only B +0.208 ns (flow), chosen
+
+All 344 buffers of attempt 10 lie on nets that revision A has, with their loads,
+since the new selects drive the same ``round_select`` nets and multiplexers as
+revision A's carry does. They are revision A's own cells, so revision B needs no
+spare buffer: ``11_ready_spares.txt`` is empty, and the machinery for spares on
+revision B's own nets stands unused. Most of the 1,501 sized cells are inverters
+and buffers of the select trees; the rest are the adders' cells before the
+integer sign. Repair is not exactly repeatable across layouts: attempt 10's trial
+differs from attempt 9's, since the bias nets route differently.
+
+Before and after (run 28)
+-------------------------
+
+Release 1.1's figures are those of its record runs 24 and 25; release 1.2's are
+those of run 28, sign-off with ``--record`` on the layouts of commit 7231bc3,
+whose hand-off files ``runs/manifest_1.2.tsv`` lists. Setup is at the slow
+corner and hold at the fast corner, the worst of both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1
+     - 1.2
+   * - B: instances added, removed, resized, moved (sign-off's count)
+     - 142 added or moved (4 added and 129 moved by the project's count)
+     - 0, 0, 0, 0
+   * - B: instances added, removed, sized, moved (``make eco-b-count``)
+     - 4, 0, 123, 129
+     - 0, 0, 0, 0
+   * - B: sign-off's ``[frozen]``
+     - placement with 133 cells under ``except``
+     - ``base_layers`` and placement kept, no ``except``: PASS
+   * - B: spares used
+     - 213 rounding spares
+     - 203 rounding spares; no buffer spare and no spare tie-high needed
+   * - B: instances rewired, nets with changed pins
+     - 312 rewired
+     - 409 rewired, 602 nets
+   * - Delivered GDS files below Metal1
+     - differ (Activ, GatPoly, Cont, pSD)
+     - equal, all 11 layers (``make base-layers``)
+   * - A: setup, without fill (sign-off)
+     - +0.782 ns
+     - +0.621 ns
+   * - A: hold, without fill (sign-off)
+     - +0.033 ns
+     - +0.029 ns
+   * - B: setup, without fill (sign-off)
+     - +0.219 ns
+     - +0.204 ns
+   * - B: hold, without fill (sign-off)
+     - +0.030 ns
+     - +0.029 ns
+   * - A: setup and hold with the delivered fill, grounded
+     - +0.771, +0.034 ns
+     - +0.619, +0.027 ns
+   * - B: setup and hold with the delivered fill, grounded
+     - +0.200, +0.033 ns
+     - +0.199, +0.026 ns
+   * - A: power, typical corner
+     - 91.42 mW
+     - 91.85 mW
+   * - A: standard-cell area
+     - 877,565 um2
+     - 896,560 um2
+   * - A: placed instances
+     - 52,643
+     - 53,732
+
+What limits
+-----------
+
+Revision B's worst path runs from bank 6's ``update_factor`` register through
+the multiplier and the integer adder to the sign, the tie logic (``nor2b_2``,
+``or2_2``), the select's buffers, two ``a22oi_1`` cells of the multiplexer with
+inverter pairs between, a delay cell, a ``nand2_2`` and two buffers into
+``A_DIN[17]`` of bank 6's SRAM (+0.208 ns in the flow). The delay
+cell (``ready_hold14485``, 0.65 ns) is a hold cell that the trial's setup repair
+put on the SRAM pin's net, which revision A's short paths into that pin share.
+Revision A's worst path is its own (+0.621 ns in the flow).
+
+Next, if more margin is wanted: pad the SRAM data pins' hold on the private
+branches of the short paths (the other multiplexer inputs) rather than on the
+shared net, which would free most of that 0.65 ns; and let the trial time the
+final layout once more (a second trial on 11_ready) to win back the 0.08 to
+0.24 ns that revision A's legalization and routing of the plan take.
+
+Picture
+-------
+
+.. image:: layout_b.png
+
+Revision B's change over revision A's layout (``make eco-b-picture``, run 28,
+1,800 pixels wide): the nets whose pins the ECO changed in yellow, the rewired
+cells in the first highlight colour; other signal wires are not drawn. Each
+lane's change sits beside its final adder, next to its SRAM, and the ID
+register's beside the register file.
+
+Checks seen to fail
+-------------------
+
+* ``make eco-b-count-bad``: the metal-only count on a copy of B's DEF with one
+  spare tie shifted by a site fails.
+* ``make base-layers-bad``: the comparison on a copy of B's GDS with a 1 um
+  Activ box added outside the core fails on Activ (a box at the die's centre
+  first fell inside existing Activ, where the masks are equal, and passed).
+* ``make frozen-gds-probe``: is a probe, not a check: sign-off's frozen check with
+  ``base_layers`` passed (9 of 9 items) on revision B's database with the GDS
+  that carries the added Activ box (run 28, on the layouts of commit 657c3a8).
+  So ``base_layers`` compares the databases (the same cells in the same places)
+  and reads no GDS, and ``make base-layers`` compares the GDS files.
+
+Sign-off excerpts (run 28)
+--------------------------
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 158 s
+   PASS  slack        42 of 42 items passed, 162 s
+   PASS  power        4 of 4 items passed, 378 s
+   PASS  ir           2 of 2 items passed, 460 s
+   PASS  lvs          10 of 10 items passed, 623 s
+   PASS  drc          3 of 3 items passed, 1760 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS almada_tsdf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  electrical   19 of 19 items passed, 118 s
+   PASS  slack        42 of 42 items passed, 125 s
+   PASS  frozen       9 of 9 items passed, 242 s
+   PASS  power        4 of 4 items passed, 423 s
+   PASS  ir           2 of 2 items passed, 501 s
+   PASS  lvs          10 of 10 items passed, 671 s
+   PASS  drc          3 of 3 items passed, 1803 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS almada_tsdf_b: 31 passed; not applicable: rebuilt, levels, record
+   B figures: cells_added=0, cells_removed=0, cells_resized=0, cells_moved=0, nets_rerouted=689, eco_instances=0, setup_slack_ns=0.203782, hold_slack_ns=0.029203
+   fill_timing: A func  setup slow +0.619, hold slow +0.190, setup fast +2.995, hold fast +0.027 ns
+   fill_timing: A shift setup slow +21.625, hold slow +0.190, setup fast +26.637, hold fast +0.027 ns
+   fill_timing: A PASS, no negative slack in either mode at either corner with the fill
+   fill_timing: B func  setup slow +0.199, hold slow +0.188, setup fast +2.996, hold fast +0.026 ns
+   fill_timing: B shift setup slow +21.618, hold slow +0.188, setup fast +26.635, hold fast +0.026 ns
+   fill_timing: B PASS, no negative slack in either mode at either corner with the fill
+   base_layers: Activ 1/0                equal: the same shapes in the same cells, placed alike (1.8 s)
+   base_layers: PASS, the 11 layers below Metal1 are equal (11 of them by hierarchy)
+   count_changes: metal-only, no instance or fill cell added, removed, moved or sized
+   count_changes: metal-only, no instance or fill cell added, removed, moved or sized
+   count_changes: FAIL, not metal-only: 1 instances or fill cells added, removed, moved or sized
+   eco-b-count-bad: the count failed on the moved cell, as it must

@@ -8,63 +8,62 @@ It folds them into a truncated signed-distance volume held in one 512x48 SRAM pe
 bank. A 48-bit brick port pages the volume in and out, and AXI4-Lite registers
 hold voxel size, origin and truncation. The block is one flat hard macro in IHP
 SG13G2 at 120 MHz, delivered in two revisions. Revision A truncates the folded
-distance. Revision B rounds it to nearest, by a spare-cell ECO on A's routed
-database.
+distance. Revision B rounds it to nearest, as a metal-only stepping of revision A:
+it rewires spare cells that A holds and changes no base layer.
 
-![Routed layout of revision A with each SRAM labelled by its bank, supply straps hidden (run 24, layout of release 1.1)](doc/layout.png)
+![Placed cells of revision A with each SRAM labelled by its bank; wires and supply straps are not drawn (run 28, layout of release 1.2)](doc/layout.png)
 
 The SRAMs stand in two columns against the west and east edges, banks 0 to 4 and
-5 to 9 from the north, with their pins facing the channels. The router, queues
-and register file fill the central spine under the point and brick pins on the
-north edge.
+5 to 9 from the north, with their pins facing the channels. Each lane's logic is
+the cluster beside its SRAM. The router, queues and register file fill the
+central spine under the point and brick pins on the north edge.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit a75d478, tagged `v1.1`. Its release run is run 26:
-`make signoff` on a fresh clone of that commit with an empty HOME, all 17 steps
-passed in 62 minutes ([runs/release_1.1.rst](runs/release_1.1.rst)); CI passed on
-it too. The figures below come from the
-layouts of that commit, which runs 24 (revision A) and 25 (revision B) recorded
-with `--record`. The hand-off files
-and their checksums are in [runs/manifest_1.1.tsv](runs/manifest_1.1.tsv). What
-changed since 1.0, and the open items in detail, are in the release notes
-([doc/release_notes.rst](doc/release_notes.rst)).
+Release 1.2 is the commit that records run 28 (named in the commit after it). Its layouts are signed off, but its release
+run (`make signoff` on a fresh clone with an empty HOME, about an hour) has not
+been run yet, so the rebuild from a fresh clone and the manifest comparison are
+open for 1.2; CI was run on a fresh clone ({CI_RESULT}). The figures come
+from the layouts of commit 7231bc3, which run 28 recorded with `--record`, and the
+hand-off files and checksums are in [runs/manifest_1.2.tsv](runs/manifest_1.2.tsv).
+The ECO record is [runs/metal_only_b.rst](runs/metal_only_b.rst); changes and
+open items in detail are in [doc/release_notes.rst](doc/release_notes.rst).
+Release 1.1 is commit a75d478 (`v1.1`), release 1.0 commit 8842ed5 (`v1.0`).
 
 | Target | Specification | Revision A | Revision B | Source |
 |---|---|---|---|---|
 | Sign-off | `SIGNOFF PASS` | PASS | PASS | `signoff run` |
-| Setup, slow corner, 8.333 ns | >= 0 ns | +0.782 ns | +0.219 ns | sign-off `slack` |
-| Hold, fast corner | >= 0 ns | +0.033 ns | +0.030 ns | sign-off `slack` |
-| Setup and hold with the delivered fill, grounded (both modes, slow and fast) | >= 0 ns | +0.771, +0.034 ns | +0.200, +0.033 ns | `make fill-timing`, `eco-b-fill-timing` |
-| Scan shift at 25 MHz | >= 0 ns | setup +21.93 ns, hold +0.033 ns | setup +21.93 ns, hold +0.030 ns | sign-off `slack` |
-| Whole deck (main, extra, density rules) on the delivered GDS | clean | only TM2.c, the chip's TopMetal2 (runs 24, 26) | same (runs 25, 26) | `make signoff` deck step |
-| Static IR drop | 1.5% kept for the block | 0.061% | 0.061% | sign-off `ir` |
-| Power, typical corner | | 91.42 mW | 91.30 mW | sign-off `power` |
+| Setup, slow corner, 8.333 ns | >= 0 ns | +0.621 ns | +0.204 ns | sign-off `slack` |
+| Hold, fast corner | >= 0 ns | +0.029 ns | +0.029 ns | sign-off `slack` |
+| Setup and hold with the delivered fill, grounded | >= 0 ns | +0.619, +0.027 ns | +0.199, +0.026 ns | `make fill-timing`, `eco-b-fill-timing` |
+| Metal-only ECO | no cell added, removed, resized or moved | | 0, 0, 0, 0; `[frozen] base_layers` PASS; GDS equal below Metal1 | sign-off `frozen`, `make eco-b-count`, `make base-layers` |
+| ECO budget | 400 instances added or moved | | 0 | sign-off `goals` |
+| Whole deck on the delivered GDS | clean | not yet run on the 1.2 GDS (open; 1.1: only TM2.c, the chip's TopMetal2) | same | `make signoff` deck step |
+| Static IR drop | 1.5% kept for the block | 0.067% | 0.066% | sign-off `ir` |
+| Power, typical corner | | 91.85 mW | 91.71 mW | sign-off `power` |
 | Outline | die at most 4,390,000 um2 | 2649.12 x 1655.64 um = 4,385,989 um2 | same | sign-off `goals` |
-| Size | about 31,000 cells at 12 banks; corrected plan about 39,700 at 10 | 39,765 logic cells at 10 banks, 52,643 placed | 52,647 placed | synthesis, sign-off `placement` |
-| ECO budget | 400 instances added or moved | | 133 (4 added, 129 moved); 142 by sign-off's count | `make eco-b`, sign-off `goals` |
-| Coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 29 of 30, 20 of 20 | same | sign-off |
-| Hand-off files rebuilt from a fresh clone | equal to the manifest | all 24 files byte for byte, both revisions (run 26, fresh clone) | | `make manifest-compare` |
+| Size | about 31,000 cells at 12 banks; corrected plan about 39,700 at 10 | 39,765 logic cells at 10 banks, 53,732 placed | same cells | synthesis, sign-off `placement` |
+| General spares | about 1% of the logic | 420 cells in 42 kits | same | `flow/spares.tcl` |
+| Hand-off files rebuilt from a fresh clone | equal to the manifest | not yet run for 1.2 (open) | | `make manifest-compare` |
 
 ## Status
 
-Closed: both revisions are signed off by sign-off (`SIGNOFF PASS`, release bars).
-Both meet setup and hold in both modes with the fill that their GDS carries, as
-bounded with that fill extracted as grounded shapes. The whole deck ran on the
-delivered GDS of both, with only TM2.c failing, as listed. Chain 15's scan pins
-are budgeted against `clk_reg`. A fresh-clone rebuild gives the manifest's files
-byte for byte.
+Closed: both revisions are signed off (`SIGNOFF PASS`, run 28 with `--record`), and meet
+setup and hold in both modes with the fill that their GDS carries. Revision B is
+metal-only against revision A: sign-off's frozen check keeps `base_layers` with
+no exception, and the two GDS files are equal below Metal1. Revision A carries
+general spares, listed in the integration notes.
 
 Open (detail in the release notes):
 
-- Sign-off's extraction leaves fill out ([runs/fill_extraction.rst](runs/fill_extraction.rst)),
-  so sign-off's own timing is that of the unfilled block. The grounded-fill bound
-  of `make signoff` stands in. `signoff/pending` lists it as a tool fault for
-  both revisions.
-- TopMetal2 density (TM2.c) can be met only at the chip; it is listed for the
-  whole-deck configurations.
-- Revision B's setup is limited by the `a22oi_1` after the rounding select (the
-  library's only size).
+- Release 1.2's release run from a fresh clone (`make signoff`, with the
+  manifest comparison and the whole deck) has not been run.
+- Sign-off's extraction leaves fill out ([runs/fill_extraction.rst](runs/fill_extraction.rst),
+  tried again in run 28), so its timing is that of the unfilled block; the
+  grounded-fill bound of `make signoff` stands in (`tool:` rows in `signoff/pending`).
+- Sign-off's `base_layers` reads the databases, not the GDS (run 28), so
+  `make base-layers` compares the GDS files.
+- TopMetal2 density (TM2.c) can be met only at the chip.
 - Size: +28% on the first estimate of 31,000 cells (+0.2% on the corrected plan).
 - One mutant survives; the Murphi models cover the first release's loop forms;
   the timing models cannot carry budgets counted from the registers' mean clock
@@ -83,7 +82,8 @@ signed off.
 |---|---|
 | `make test` | The test command: CI's checks. `.ci/run` installs what it needs and calls it. |
 | `make route`, `make gds`, `make views` | The flow in `flow/` to routing, filled GDS and hand-off views in `build/`. |
-| `make eco-b`, `make eco-b-gds`, `make eco-b-views` | Revision B by a two-pass ECO on a copy of revision A's routed database, its filled GDS and views. |
+| `make eco-b`, `make eco-b-gds`, `make eco-b-views` | Revision B by a metal-only ECO on a copy of revision A's final database, its filled GDS and views. |
+| `make base-layers`, `make eco-b-count` | Both GDS files compared below Metal1, and the ECO's count of changed cells. |
 | `make fill-timing`, `make density`, `make correlation`, `make model-compare` | Timing with the delivered fill as grounded shapes, layer density, the flow's extraction against sign-off's, the timing models against the flat block (each with an `eco-b-` twin). |
 | `make manifest`, `make manifest-compare` | Sizes and SHA-256 of both revisions' hand-off files, and their comparison with the release's manifest. |
 | `make signoff` | Both revisions from a clean checkout, both sign-off runs with the release bars, the whole deck on both GDS files, and every check of the project's own. |

@@ -4,7 +4,7 @@ Release notes
 Release 1.2
 -----------
 
-Release 1.2 is the commit that records run 28 (the README names it). It
+Release 1.2 is commit 2c85b4d. It
 delivers the same two revisions, with the same RTL, outline, pins and targets as
 release 1.1, but revision B is now a metal-only stepping of revision A: a chip
 team that tapes out revision A makes revision B by changing only the metal and

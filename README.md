@@ -20,10 +20,11 @@ central spine under the point and brick pins on the north edge.
 
 ## Release 1.2
 
-Release 1.2 is the commit that records run 28 (named in the commit after it). Its layouts are signed off, but its release
+Release 1.2 is commit 2c85b4d (no tag yet). Its layouts are signed off, but its release
 run (`make signoff` on a fresh clone with an empty HOME, about an hour) has not
 been run yet, so the rebuild from a fresh clone and the manifest comparison are
-open for 1.2; CI was run on a fresh clone ({CI_RESULT}). The figures come
+open for 1.2. CI passed on a fresh clone of 2c85b4d with an empty HOME (11 of 11
+checks in 233 s). The figures come
 from the layouts of commit 7231bc3, which run 28 recorded with `--record`, and the
 hand-off files and checksums are in [runs/manifest_1.2.tsv](runs/manifest_1.2.tsv).
 The ECO record is [runs/metal_only_b.rst](runs/metal_only_b.rst); changes and

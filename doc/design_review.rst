@@ -76,8 +76,9 @@ their number in the runs table.
      - medium
      - Match the ``clk_reg`` insertion delay to ``clk_core`` at the register
        file.
-     - clock latency after the tree (run record *Clock match at the register
-       file*, runs 5 and 6)
+     - clock latency after the tree and again on the routed wires (run record
+       *Clock match at the register file*, runs 5, 6, 29 and 30;
+       ``make clock-report``)
    * - R9
      - The cell count is taken at synthesis, the target as placed.
      - medium

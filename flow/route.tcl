@@ -183,6 +183,127 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 check_placement -verbose
 
+# Trim the register clock on the extracted wires
+# The tree stage pads the register clock's root on placement estimates, which price the long core
+# tree lower than extraction does: in the run that brought this in, the register clock came out
+# 0.096 ns (slow) and 0.087 ns (fast) ahead of the core clock at its neighbours once extracted,
+# against 0.023 ns behind and 0.026 ns ahead on the estimates. Pad cells between the port and the
+# tree are chosen here, as in the tree stage, from the extracted offsets and each pad kind's own
+# delay (measured on placement estimates, as pads sit side by side at the port), and routed in.
+proc clock_offsets {} {
+    set offsets {}
+    foreach corner {slow fast} {
+        set core [mean_value [register_arrivals $::core_clock $corner $::neighbours]]
+        set file [mean_value [register_arrivals $::register_file_clock $corner]]
+        lappend offsets [expr {$core - $file}]
+    }
+    return $offsets
+}
+proc clock_miss {offsets} {
+    return [tcl::mathfunc::max {*}[lmap offset $offsets { expr {abs($offset)} }]]
+}
+proc pad_mixes {cells limit} {
+    if {[llength $cells] == 0 || $limit == 0} {
+        return [list {}]
+    }
+    set mixes {}
+    for {set count 0} {$count <= $limit} {incr count} {
+        foreach rest [pad_mixes [lrange $cells 1 end] [expr {$limit - $count}]] {
+            lappend mixes [concat [lrepeat $count [lindex $cells 0]] $rest]
+        }
+    }
+    return $mixes
+}
+set neighbours [register_file_neighbours]
+extract_routed $flow_dir/reports/clock_trim
+set offsets [clock_offsets]
+puts [format "route: on the extracted wires the register clock arrives %.3f ns (slow) and %.3f ns (fast) before the core clock" {*}$offsets]
+set trim {}
+if {[clock_miss $offsets] > $clock_match_tolerance} {
+    set root_net [get_full_name [get_nets -of_objects [get_ports $register_file_clock]]]
+    set port_box [[$block findBTerm $register_file_clock] getBBox]
+    set pad_location [list [expr {double([$port_box xMax]) / $dbu + 20.0}] [expr {double([$port_box yMin]) / $dbu}]]
+
+    # Measure each pad kind's delay on placement estimates
+    estimate_parasitics -placement
+    set estimated [clock_offsets]
+    set delays [dict create]
+    foreach cell $clock_pad_cells {
+        begin_trial
+        insert_buffer -net $root_net -buffer_cell $cell -location $pad_location -buffer_name clock_trim -net_name clock_trim_net
+        estimate_parasitics -placement
+        set trial [clock_offsets]
+        end_trial -undo
+        dict set delays $cell [lmap before $estimated after $trial { expr {$before - $after} }]
+        puts [format "route: %s delays the register clock %.3f ns (slow) and %.3f ns (fast)" $cell {*}[dict get $delays $cell]]
+    }
+
+    # Choose the mix that leaves the least extracted offset at either corner
+    set best_cost [clock_miss $offsets]
+    foreach mix [pad_mixes $clock_pad_cells $clock_pad_limit] {
+        set left $offsets
+        foreach cell $mix {
+            set left [lmap offset $left delay [dict get $delays $cell] { expr {$offset - $delay} }]
+        }
+        set cost [clock_miss $left]
+        if {$cost < $best_cost - 1e-9} {
+            set trim $mix
+            set best_cost $cost
+            set foreseen $left
+        }
+    }
+    load_routed $flow_dir/reports/clock_trim
+}
+if {[llength $trim] > 0} {
+    puts [format "route: %d trim cells {%s} on the register clock, foreseen to leave %.3f ns (slow) and %.3f ns (fast)" \
+        [llength $trim] $trim {*}$foreseen]
+    remove_fillers
+    global_route -start_incremental
+    set index 0
+    set trim_cells {}
+    foreach cell $trim {
+        set added [insert_buffer -net $root_net -buffer_cell $cell -location $pad_location \
+            -buffer_name clock_trim_$index -net_name clock_trim_net_$index]
+        lappend trim_cells [get_full_name [get_cells $added]]
+        incr index
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $trim_cells [$inst getName]] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set touched [dict create]
+    foreach name $trim_cells {
+        set inst [$block findInst $name]
+        set_dont_touch $name
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $flow_dir/reports/route_trim_drc.rpt -verbose 1
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    extract_routed $flow_dir/reports/clock_trimmed
+    puts [format "route: after the trim the register clock arrives %.3f ns (slow) and %.3f ns (fast) before the core clock" \
+        {*}[clock_offsets]]
+}
+
 # Check antennas and the routing rules
 set antennas [check_antennas -report_file $flow_dir/reports/antennas.rpt]
 puts "route: $antennas antenna violations"

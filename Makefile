@@ -14,7 +14,8 @@ FIRST_RELEASE = b57ba0301627e467e190ff78145efe782695f476
 
 SIGNOFF_CONFIG = signoff/almada_tsdf.toml
 
-.PHONY: all test ci model-test cycle-match cycle-match-bad loop-paths bench signoff help check-placed check-placed-bad
+.PHONY: all test ci model-test cycle-match cycle-match-bad loop-paths bench signoff help check-placed check-placed-bad \
+	antenna-strict antenna-strict-a antenna-strict-b antenna-strict-bad
 
 all: place
 
@@ -67,6 +68,25 @@ check-placed-bad: place
 		echo "check-placed-bad: the check failed as it must"; \
 	fi
 
+# Antenna check of both delivered GDS files with the kit's deck made strict
+# A net counts as protected only through a diode joined to the gate on the layer being judged
+# (scripts/antenna_strict.sh). Each revision takes about 13 minutes.
+antenna-strict: antenna-strict-a antenna-strict-b
+antenna-strict-a: gds
+	bash scripts/antenna_strict.sh $(FLOW_DIR)/almada_tsdf.gds almada_tsdf build/antenna/a
+antenna-strict-b: eco-b-gds
+	bash scripts/antenna_strict.sh $(ECO_B_DIR)/almada_tsdf_b.gds almada_tsdf build/antenna/b
+
+# Show that the strict antenna check fails on an inverter whose input carries a long strip
+antenna-strict-bad:
+	@mkdir -p build/antenna
+	$(GDS_PYTHON) scripts/antenna_bad_gds.py build/antenna/bad.gds
+	@if bash scripts/antenna_strict.sh build/antenna/bad.gds antenna_bad build/antenna/bad; then \
+		echo "antenna-strict-bad: the check passed the long strip"; exit 1; \
+	else \
+		echo "antenna-strict-bad: the check failed on the long strip, as it must"; \
+	fi
+
 # Whole sign-off of both revisions and the project's own checks
 signoff:
 	THREADS=$(THREADS) bash scripts/signoff.sh
@@ -87,6 +107,8 @@ help:
 	@echo "make eco-b-synth  synthesis of the patched RTL, the reference netlist of revision B"
 	@echo "make eco-b-count-bad  the metal-only change count on a moved cell, which must fail"
 	@echo "make base-layers  both delivered GDS files compared below Metal1"
+	@echo "make antenna-strict  both delivered GDS files under the kit's antenna deck made strict"
+	@echo "make antenna-strict-bad  the strict antenna check on a long strip, which must fail"
 	@echo "make base-layers-bad  the comparison on a GDS with an added Activ box, which must fail"
 	@echo "make eco-b-signoff  whole sign-off of revision B"
 	@echo "make signoff      both revisions to GDS, their sign-off and the project's own checks"

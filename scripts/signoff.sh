@@ -78,6 +78,30 @@ deck_wait() {
     [ ${#deck_pids[@]} -eq 2 ] && [ $status -eq 0 ]
 }
 
+# Run the strict antenna check on both delivered GDS files, beside the decks
+# Each takes about 13 minutes. The GDS files are built by then, and the script is called directly,
+# since a make beside the other steps' makes would check the same stage stamps at once.
+antenna_pids=()
+antenna_start() {
+    local revision gds
+    for revision in a b; do
+        gds=build/flow/almada_tsdf.gds
+        [ "$revision" = b ] && gds=build/flow_eco_b/almada_tsdf_b.gds
+        bash scripts/antenna_strict.sh "$gds" almada_tsdf "build/antenna/$revision" \
+            > "build/signoff_all/antenna-$revision.log" 2>&1 &
+        antenna_pids+=($!)
+        echo "signoff: antenna-$revision: started, log in build/signoff_all/antenna-$revision.log"
+    done
+}
+antenna_wait() {
+    local status=0 pid
+    for pid in "${antenna_pids[@]}"; do
+        wait "$pid" || status=1
+    done
+    grep -h '^antenna_strict: \(PASS\|FAIL\)' build/signoff_all/antenna-a.log build/signoff_all/antenna-b.log
+    [ ${#antenna_pids[@]} -eq 2 ] && [ $status -eq 0 ]
+}
+
 mkdir -p build/signoff_all build/signoff_deck
 
 # Build revision A to GDS and its hand-off views, and revision B by ECO
@@ -90,6 +114,7 @@ step base-layers make base-layers base-layers-bad THREADS="$THREADS"
 # and two deck runs at once ran out of the machine's 47 GB (run 24).
 step signoff signoff_both
 deck_start
+antenna_start
 
 # Time both revisions with the fill that their GDS carries, and show the check failing on a miss
 step fill-timing make fill-timing eco-b-fill-timing fill-timing-bad THREADS="$THREADS"
@@ -119,6 +144,10 @@ step manifest make manifest-compare manifest-compare-bad
 # The whole deck on both revisions
 step deck deck_wait
 step deck-bad make deck-verdict-bad
+
+# The strict antenna check on both revisions, and on a long strip, where it must fail
+step antenna antenna_wait
+step antenna-bad make antenna-strict-bad
 
 if [ ${#failures[@]} -gt 0 ]; then
     echo "signoff: failed: ${failures[*]}"

@@ -76,3 +76,26 @@ the one without fill but for its ``*DATE`` line: 563.25 pF of net capacitance at
 the slow corner either way, against 610.02 pF (+8.3%) with the fill extracted as
 grounded shapes by the flow's extraction. The tool fault stands, and so do the
 two ``tool:`` rows of ``signoff/pending``.
+
+Run 29: tried again on release 1.2's delivered layout
+-----------------------------------------------------
+
+``scripts/fill_extraction_probe.sh`` ran a third time, with sign-off 1.6d, on
+revision A's final layout of commit 7231bc3 (``build/flow/11_ready.def``), whose
+GDS has the checksum that ``runs/manifest_1.2.tsv`` lists. Its 858,264 metal
+fill boxes were written into the DEF as fill.
+
+.. code-block:: text
+
+   probe: 858264 fill boxes, FILLS 858264 ;
+   PASS  parasitics   3 of 3 items passed, 81 s
+   PASS  parasitics   3 of 3 items passed, 82 s
+   probe: fill in sign-off's database: FILLS 858264 ;
+   probe: fast_1p32V_m40C.spef equal with and without the fill, but for *DATE
+   probe: slow_1p08V_125C.spef equal with and without the fill, but for *DATE
+   probe: typ_1p20V_25C.spef equal with and without the fill, but for *DATE
+   probe: total net capacitance at the slow corner: sign-off without fill 562.29 pF,
+          with the fill in its database 562.29 pF, fill extracted as ground 609.64 pF (+8.4%)
+
+The result is unchanged, so the two ``tool:`` rows of ``signoff/pending`` stay,
+and the grounded-fill bound of ``make signoff`` still stands in.

@@ -204,6 +204,14 @@ models show hold misses of up to 1.17 ns at the inputs, which flat timing of the
 block does not have (slow corner, ``make model-compare`` in run 24; the run record *Timing models
 against the block* gives release 1.0's figures).
 
+Inside the block, the register clock's root carries pad cells between the pin
+and its tree, so that it reaches the register file when the core clock reaches
+the 177 core registers that exchange data with it. The route stage sets them on
+the extracted wires. In release 1.2 the register clock arrives there +0.047,
+-0.012 and -0.028 ns after the core clock at the slow, typical and fast corners
+(``make clock-report``, run 30; the project holds it within 0.100 ns), and its
+mean insertion delay is 1.776, 1.121 and 0.762 ns.
+
 In scan shift both clock pins are driven in phase at 25 MHz.
 
 Resets
@@ -281,6 +289,11 @@ inverter. ``test_mode`` is the exception, as it drives the select pins of two
 multiplexers directly. The router placed an ``sg13g2_antennanp`` diode on the
 nets of ``clk_core``, ``test_mode`` and ``s_axi_wdata[2]``, and on no other
 input.
+
+Both delivered GDS files also pass the kit's antenna deck made strict, in which
+a gate counts as protected only through a diode joined on the layer being
+judged, with no marker on any of its 31 rules (``make antenna-strict``, run
+record *Strict antenna check*).
 
 Scan chains
 -----------
@@ -402,8 +415,8 @@ Power
 -----
 
 At the typical corner (1.20 V, 25 C), on the testbench's spread-scene workload at
-120 MHz and 60 MHz, revision A of release 1.2 draws 91.85 mW and revision B
-91.71 mW (sign-off run 28); the split below is that of release 1.0's revision A
+120 MHz and 60 MHz, revision A of release 1.2 draws 91.86 mW and revision B
+91.72 mW (sign-off run 30); the split below is that of release 1.0's revision A
 (sign-off run 21, 91.41 mW). The activity covers 20.3 us of the run and comes from
 a simulation without cell delays, so glitch power is left out.
 
@@ -506,6 +519,6 @@ record *Does sign-off extract fill?*). The timing that sign-off judges is
 therefore that of the block without fill, and ``make signoff`` bounds the fill
 itself. It extracts each revision with its delivered metal fill as grounded
 shapes and times both modes at the slow and fast corners. With the fill,
-revision A of release 1.2 has +0.619, +0.027 ns of setup and hold slack, and revision B
-+0.199, +0.026 ns (the worst of both modes, run 28). The views'
+revision A of release 1.2 has +0.620, +0.032 ns of setup and hold slack, and revision B
++0.059, +0.030 ns (the worst of both modes, run 30). The views'
 SPEF files are extracted without fill, like sign-off's.

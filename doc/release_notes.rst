@@ -4,14 +4,12 @@ Release notes
 Release 1.2
 -----------
 
-Release 1.2 is commit 2c85b4d. It
+Release 1.2 is commit 27a40ef (tag ``v1.2``). It
 delivers the same two revisions, with the same RTL, outline, pins and targets as
 release 1.1, but revision B is now a metal-only stepping of revision A: a chip
 team that tapes out revision A makes revision B by changing only the metal and
 via masks. The ECO record is the run record *Metal-only revision B, release 1.2*.
-Its release run, ``make signoff`` on a fresh clone, has not been run: the
-rebuild from committed files, the comparison with ``runs/manifest_1.2.tsv`` and
-the whole deck on the 1.2 GDS files are open.
+The release run is run 31 (run record *Release 1.2*).
 
 Changes
 ~~~~~~~
@@ -33,13 +31,25 @@ Changes
   TopMetal1 (fill only there); every layer below Metal1 is shared.
 * **Revision A built for the change.** A trial stage applies revision B's change
   to the routed revision A and repairs it; revision A then takes the trial's
-  sizes (1,501 cells) and buffers (344, all on revision A's own nets) as its own
+  sizes (1,495 cells) and buffers (335, all on revision A's own nets) as its own
   cells before its final stage, ``11_ready``. Revision A's figures changed as the
   table below shows, and it meets every target.
 * **General spares.** Revision A carries 42 kits of inverter, two buffers,
   NAND2, NOR2, AOI21, OAI21, MUX2, XOR2 and a scan flop (420 cells, about 1% of
   the logic), spread over its logic, inputs tied low and outputs open. The
   integration notes list them and how a metal-only change takes one into use.
+* **Register clock trimmed on the routed wires.** The release run of commit
+  2c85b4d (run 29) failed the project's clock report at the typical corner: the
+  register clock reached the register file 0.101 ns ahead of the core clock at
+  its neighbours (limit 0.100 ns), because placement estimates price the long
+  core tree lower than extraction does. The route stage now measures the offset
+  on its extraction and routes in more pad cells; it added one ``sg13g2_buf_4``,
+  and the report reads +0.047, -0.012 and -0.028 ns at the slow, typical and fast
+  corners (run record *Clock match at the register file*).
+* **Strict antenna check.** ``make signoff`` runs the kit's antenna deck, made
+  strict so that only a diode on the layer judged protects a gate, on both GDS
+  files (``make antenna-strict``), and shows it failing on a long strip
+  (run record *Strict antenna check*). Both revisions have no marker.
 * **Pictures.** The README's picture is 1,800 pixels wide and shows the placed
   cells, so that each lane's logic stands apart beside its SRAM. The run record
   shows revision B's change over revision A's layout.
@@ -49,7 +59,8 @@ Changes
 Figures
 ~~~~~~~
 
-From run 28 (sign-off with ``--record`` on the layouts of commit 7231bc3):
+From run 30 (sign-off with ``--record`` on the layouts of commit 4ac434f, which
+commit 27a40ef rebuilds byte for byte in run 31):
 
 .. list-table::
    :header-rows: 1
@@ -57,27 +68,30 @@ From run 28 (sign-off with ``--record`` on the layouts of commit 7231bc3):
    * - Figure
      - Revision A
      - Revision B
-   * - Sign-off verdict (run 28, with ``--record``)
+   * - Sign-off verdict (run 30 with ``--record``; run 31 with ``--release``)
      - SIGNOFF PASS
      - SIGNOFF PASS
    * - Setup, slow corner, without fill (sign-off)
      - +0.621 ns
-     - +0.204 ns
+     - +0.067 ns
    * - Hold, fast corner, without fill (sign-off)
-     - +0.029 ns
-     - +0.029 ns
+     - +0.033 ns
+     - +0.033 ns
    * - Setup and hold with the delivered fill, grounded
-     - +0.619, +0.027 ns
-     - +0.199, +0.026 ns
+     - +0.620, +0.032 ns
+     - +0.059, +0.030 ns
+   * - Register clock against the core clock at the register file (slow, typical, fast)
+     - +0.047, -0.012, -0.028 ns (limit 0.100)
+     - same tree
    * - Static IR drop
+     - 0.068%
      - 0.067%
-     - 0.066%
    * - Power, typical corner, spread-scene workload
-     - 91.85 mW
-     - 91.71 mW
-   * - Standard-cell area
-     - 896,560 um2
-     - 896,560 um2
+     - 91.86 mW
+     - 91.72 mW
+   * - Standard-cell area, placed instances
+     - 896,464 um2, 53,722
+     - same cells
    * - ECO: instances added, removed, resized, moved
      -
      - 0, 0, 0, 0 (sign-off and ``make eco-b-count``)
@@ -85,22 +99,23 @@ From run 28 (sign-off with ``--record`` on the layouts of commit 7231bc3):
 Open items
 ~~~~~~~~~~
 
-* **Release run.** ``make signoff`` on a fresh clone of the release commit has
-  not been run for 1.2, so its step list, the manifest comparison and the whole
-  deck (main, extra and density rules) on the 1.2 GDS files are open. Sign-off's
-  own ``drc`` check, with the release 1.1 rule set, ran in run 28.
-* **Sign-off's extraction leaves fill out.** Tried again with sign-off 1.6d in
-  run 28: each corner's SPEF with the fill in the database equals the one without
-  it but for ``*DATE``. The ``tool:`` rows ``fill_timing:almada_tsdf`` and
-  ``fill_timing:almada_tsdf_b`` stay in ``signoff/pending``, and the
+* **Revision B's margin** is +0.067 ns at the slow corner (+0.059 ns with the
+  fill), against +0.204 ns on run 28's layout before the clock trim. Its worst
+  path ends at bank 6's SRAM data pin through a 0.65 ns hold cell that the
+  trial's hold repair put on a net that the path shares with revision A's short
+  paths. The trial holds the cone of the new selects during that repair, yet
+  the net lies in the cone; why it was padded was not found. The run record
+  names what to try next.
+* **Sign-off's extraction leaves fill out.** Tried a third time with sign-off
+  1.6d in run 29: each corner's SPEF with the fill in the database equals the
+  one without it but for ``*DATE``. The ``tool:`` rows ``fill_timing:almada_tsdf``
+  and ``fill_timing:almada_tsdf_b`` stay in ``signoff/pending``, and the
   grounded-fill bound of ``make signoff`` stands in.
 * **Sign-off's ``base_layers`` reads no GDS.** The project's own comparison of
   the GDS files stands beside it.
-* **Revision B's margin** is +0.204 ns at the slow corner. Its worst path ends
-  at an SRAM data pin through a hold delay cell that the trial's repair put on
-  the pin's shared net; the run record names what to try next.
-* **Revision A's power** rose to 91.85 mW (91.42 mW in 1.1) with the cells
-  sized and buffers added for revision B.
+* **Revision A's power** rose to 91.86 mW (91.42 mW in 1.1) with the cells
+  sized and buffers added for revision B, and its setup margin fell from +0.782
+  to +0.621 ns.
 * **TopMetal2 density (TM2.c)**, **size** (+28% on the first estimate of 31,000
   cells), **one surviving mutant**, **the Murphi models' loop forms**, **timing
   models and port budgets** and **the paths between the two clocks**: as in

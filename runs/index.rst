@@ -300,6 +300,36 @@ slow corners. Figures from the router's own estimate are marked "flow", those fr
      - 0
      - 896,560 / 896,560
      - :doc:`metal_only_b`, :doc:`fill_extraction`
+   * - 29
+     - 10
+     - release run of commit 2c85b4d (``make signoff`` on a fresh clone): 17 of 18 steps passed, the clock report missed at the typical corner by 1 ps; fill probe tried a third time; strict antenna deck on both GDS files
+     - +0.621 / +0.204 (sign-off)
+     - 0
+     - +0.029 / +0.029
+     - 0
+     - 0; TM2.c on both
+     - 896,560 / 896,560
+     - :doc:`release_1.2`, :doc:`clock_match`, :doc:`fill_extraction`, :doc:`antenna_strict`
+   * - 30
+     - 10
+     - register clock trimmed at routing (commit 4ac434f); trial and revision A's final stage again; both revisions with ``--record``
+     - +0.621 / +0.067 (sign-off)
+     - 0
+     - +0.033 / +0.033
+     - 0
+     - 0
+     - 896,464 / 896,464
+     - :doc:`clock_match`, :doc:`metal_only_b`
+   * - 31
+     - 10
+     - release 1.2: ``make signoff`` from a fresh clone of commit 27a40ef (``v1.2``)
+     - +0.621 / +0.067 (sign-off)
+     - 0
+     - +0.033 / +0.033
+     - 0
+     - 0; TM2.c on both
+     - 896,464 / 896,464
+     - :doc:`release_1.2`
 
 The cycle match of the restructured RTL against the first release is recorded
 in :doc:`cycle_match`.

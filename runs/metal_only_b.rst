@@ -1,7 +1,7 @@
 Metal-only revision B, release 1.2
 ==================================
 
-Runs 27 and 28. Release 1.1 made revision B from revision A's routed database by
+Runs 27, 28 and 30. Release 1.1 made revision B from revision A's routed database by
 rewiring the spares placed for the rounding change, but its timing repair then
 resized 123 cells, added 4 and shifted 129 (``[frozen] except`` listed them), so
 revision B needed base-layer masks of its own. Release 1.2 makes revision B a
@@ -119,7 +119,13 @@ the SRAM data pin, and the library has those two cells in one drive only.
        instead of a spare tie-high
      - 1,501, 344
      - +0.372
-     - metal-only B +0.208 ns (flow), chosen
+     - metal-only B +0.208 ns (flow), chosen for run 28
+   * - 10 again (run 30)
+     - as 10, on revision A's layout with the register clock trimmed at
+       routing (one more pad cell)
+     - 1,495, 335
+     - +0.232 (bank 6; the other lanes +0.486 to +0.848)
+     - metal-only B +0.067 ns (sign-off), shipped in release 1.2
 
 All 344 buffers of attempt 10 lie on nets that revision A has, with their loads,
 since the new selects drive the same ``round_select`` nets and multiplexers as
@@ -129,14 +135,20 @@ revision B's own nets stands unused. Most of the 1,501 sized cells are inverters
 and buffers of the select trees; the rest are the adders' cells before the
 integer sign. Repair is not exactly repeatable across layouts: attempt 10's trial
 differs from attempt 9's, since the bias nets route differently.
+On run 30's layout the same method sized 1,495 cells and added 335 buffers,
+again all on revision A's own nets, and again placed no spare buffer.
 
-Before and after (run 28)
+Before and after (run 30)
 -------------------------
 
 Release 1.1's figures are those of its record runs 24 and 25; release 1.2's are
-those of run 28, sign-off with ``--record`` on the layouts of commit 7231bc3,
-whose hand-off files ``runs/manifest_1.2.tsv`` lists. Setup is at the slow
-corner and hold at the fast corner, the worst of both modes.
+those of run 30, sign-off with ``--record`` on the layouts of commit 4ac434f,
+whose hand-off files ``runs/manifest_1.2.tsv`` lists. Run 28 had recorded the
+layouts of commit 7231bc3 (A +0.621/+0.029 ns, B +0.204/+0.029 ns); the route
+stage's register-clock trim (run record *Clock match at the register file*)
+then changed revision A's routed layout, the trial ran again on it, and run 30
+replaced those figures. Setup is at the slow corner and hold at the fast corner,
+the worst of both modes.
 
 .. list-table::
    :header-rows: 1
@@ -158,7 +170,7 @@ corner and hold at the fast corner, the worst of both modes.
      - 203 rounding spares; no buffer spare and no spare tie-high needed
    * - B: instances rewired, nets with changed pins
      - 312 rewired
-     - 409 rewired, 602 nets
+     - 409 rewired, 602 nets (sign-off: 733 nets routed again)
    * - Delivered GDS files below Metal1
      - differ (Activ, GatPoly, Cont, pSD)
      - equal, all 11 layers (``make base-layers``)
@@ -167,53 +179,61 @@ corner and hold at the fast corner, the worst of both modes.
      - +0.621 ns
    * - A: hold, without fill (sign-off)
      - +0.033 ns
-     - +0.029 ns
+     - +0.033 ns
    * - B: setup, without fill (sign-off)
      - +0.219 ns
-     - +0.204 ns
+     - +0.067 ns
    * - B: hold, without fill (sign-off)
      - +0.030 ns
-     - +0.029 ns
+     - +0.033 ns
    * - A: setup and hold with the delivered fill, grounded
      - +0.771, +0.034 ns
-     - +0.619, +0.027 ns
+     - +0.620, +0.032 ns
    * - B: setup and hold with the delivered fill, grounded
      - +0.200, +0.033 ns
-     - +0.199, +0.026 ns
+     - +0.059, +0.030 ns
    * - A: power, typical corner
      - 91.42 mW
-     - 91.85 mW
+     - 91.86 mW
    * - A: standard-cell area
      - 877,565 um2
-     - 896,560 um2
+     - 896,464 um2
    * - A: placed instances
      - 52,643
-     - 53,732
+     - 53,722
 
 What limits
 -----------
 
-Revision B's worst path runs from bank 6's ``update_factor`` register through
-the multiplier and the integer adder to the sign, the tie logic (``nor2b_2``,
-``or2_2``), the select's buffers, two ``a22oi_1`` cells of the multiplexer with
-inverter pairs between, a delay cell, a ``nand2_2`` and two buffers into
-``A_DIN[17]`` of bank 6's SRAM (+0.208 ns in the flow). The delay
-cell (``ready_hold14485``, 0.65 ns) is a hold cell that the trial's setup repair
-put on the SRAM pin's net, which revision A's short paths into that pin share.
-Revision A's worst path is its own (+0.621 ns in the flow).
+Revision B's worst path (run 30, +0.067 ns) runs from bank 6's
+``update_factor`` register through the multiplier and the integer adder to the
+sign, the rewired spares (``nor2b_2``, ``or2_2``), the select's buffers, two
+``a22oi_1`` cells of the multiplexer with inverter pairs between, a delay cell,
+a ``nand2_2`` and two buffers into ``A_DIN[17]`` of bank 6's SRAM. The delay
+cell (``ready_hold14472``, ``sg13g2_dlygate4sd3_1``, 0.65 ns) is a hold cell
+that the trial's hold repair put on a net of the multiplexer's output, which
+revision A's short paths into that pin share; revision A then took it with the
+rest of the plan. Run 28's layout had the same cell on the same path
+(``ready_hold14485``) at +0.204 ns; on run 30's layout the trial's repair came
+out 0.137 ns worse on that path, since its rounds do not repeat across layouts.
 
-Next, if more margin is wanted: pad the SRAM data pins' hold on the private
-branches of the short paths (the other multiplexer inputs) rather than on the
-shared net, which would free most of that 0.65 ns; and let the trial time the
-final layout once more (a second trial on 11_ready) to win back the 0.08 to
-0.24 ns that revision A's legalization and routing of the plan take.
+The trial holds the cone of the new selects (``hold_cone``: nets and their
+drivers set dont_touch) during its hold repair, yet that net lies in the cone.
+Why the repair still padded it was not found: a weakness of the trial, listed
+in the release notes. Revision A's worst path is its own (+0.621 ns).
+
+Next, if more margin is wanted: find why the held net was padded and pad the
+SRAM data pins' hold on the private branches of the short paths (the other
+multiplexer inputs), which would free most of that 0.65 ns; and let the trial
+time the final layout once more (a second trial on 11_ready) to win back what
+revision A's legalization and routing of the plan take.
 
 Picture
 -------
 
 .. image:: layout_b.png
 
-Revision B's change over revision A's layout (``make eco-b-picture``, run 28,
+Revision B's change over revision A's layout (``make eco-b-picture``, run 30,
 1,800 pixels wide): the nets whose pins the ECO changed in yellow, the rewired
 cells in the first highlight colour; other signal wires are not drawn. Each
 lane's change sits beside its final adder, next to its SRAM, and the ID
@@ -233,36 +253,36 @@ Checks seen to fail
   So ``base_layers`` compares the databases (the same cells in the same places)
   and reads no GDS, and ``make base-layers`` compares the GDS files.
 
-Sign-off excerpts (run 28)
+Sign-off excerpts (run 30)
 --------------------------
 
 .. code-block:: text
 
-   PASS  electrical   19 of 19 items passed, 158 s
-   PASS  slack        42 of 42 items passed, 162 s
-   PASS  power        4 of 4 items passed, 378 s
-   PASS  ir           2 of 2 items passed, 460 s
-   PASS  lvs          10 of 10 items passed, 623 s
-   PASS  drc          3 of 3 items passed, 1760 s
+   PASS  electrical   19 of 19 items passed, 139 s
+   PASS  slack        42 of 42 items passed, 143 s
+   PASS  power        4 of 4 items passed, 387 s
+   PASS  ir           2 of 2 items passed, 465 s
+   PASS  lvs          10 of 10 items passed, 622 s
+   PASS  drc          3 of 3 items passed, 1721 s
    PASS  goals        4 of 4 items passed, 0 s
    SIGNOFF PASS almada_tsdf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-   PASS  electrical   19 of 19 items passed, 118 s
+   PASS  electrical   19 of 19 items passed, 119 s
    PASS  slack        42 of 42 items passed, 125 s
-   PASS  frozen       9 of 9 items passed, 242 s
-   PASS  power        4 of 4 items passed, 423 s
-   PASS  ir           2 of 2 items passed, 501 s
-   PASS  lvs          10 of 10 items passed, 671 s
-   PASS  drc          3 of 3 items passed, 1803 s
+   PASS  frozen       9 of 9 items passed, 211 s
+   PASS  power        4 of 4 items passed, 381 s
+   PASS  ir           2 of 2 items passed, 465 s
+   PASS  lvs          10 of 10 items passed, 632 s
+   PASS  drc          3 of 3 items passed, 1748 s
    PASS  goals        5 of 5 items passed, 0 s
    SIGNOFF PASS almada_tsdf_b: 31 passed; not applicable: rebuilt, levels, record
-   B figures: cells_added=0, cells_removed=0, cells_resized=0, cells_moved=0, nets_rerouted=689, eco_instances=0, setup_slack_ns=0.203782, hold_slack_ns=0.029203
-   fill_timing: A func  setup slow +0.619, hold slow +0.190, setup fast +2.995, hold fast +0.027 ns
-   fill_timing: A shift setup slow +21.625, hold slow +0.190, setup fast +26.637, hold fast +0.027 ns
+   B figures: cells_added=0, cells_removed=0, cells_resized=0, cells_moved=0, nets_rerouted=733, eco_instances=0, setup_slack_ns=0.067324, hold_slack_ns=0.032748
+   fill_timing: A func  setup slow +0.620, hold slow +0.196, setup fast +2.998, hold fast +0.032 ns
+   fill_timing: A shift setup slow +21.588, hold slow +0.196, setup fast +26.626, hold fast +0.032 ns
    fill_timing: A PASS, no negative slack in either mode at either corner with the fill
-   fill_timing: B func  setup slow +0.199, hold slow +0.188, setup fast +2.996, hold fast +0.026 ns
-   fill_timing: B shift setup slow +21.618, hold slow +0.188, setup fast +26.635, hold fast +0.026 ns
+   fill_timing: B func  setup slow +0.059, hold slow +0.195, setup fast +2.998, hold fast +0.030 ns
+   fill_timing: B shift setup slow +21.583, hold slow +0.195, setup fast +26.624, hold fast +0.030 ns
    fill_timing: B PASS, no negative slack in either mode at either corner with the fill
-   base_layers: Activ 1/0                equal: the same shapes in the same cells, placed alike (1.8 s)
+   base_layers: Activ 1/0                equal: the same shapes in the same cells, placed alike (1.9 s)
    base_layers: PASS, the 11 layers below Metal1 are equal (11 of them by hierarchy)
    count_changes: metal-only, no instance or fill cell added, removed, moved or sized
    count_changes: metal-only, no instance or fill cell added, removed, moved or sized

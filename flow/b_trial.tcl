@@ -138,11 +138,30 @@ while {($worst < $select_margin || $hold_worst < $hold_aim || [llength $violator
             lappend frozen_nets $net
         }
     }
+    set before_setup [dict create]
+    foreach inst [$block getInsts] {
+        dict set before_setup [$inst getName] 1
+    }
     repair_timing -setup -setup_margin $select_margin -skip_size_down -skip_cell_moves -skip_gate_cloning \
         -skip_pin_swap -skip_buffer_removal
     foreach net $frozen_nets {
         $net setDoNotTouch 0
     }
+
+    # Take out the delay cells that setup repair adds to keep hold where it buffers
+    # They stand on the cone's nets, which revision A's short paths into the SRAM pins share, so
+    # each put its delay on a new setup path: run 30's worst path of revision B carried one of
+    # 0.65 ns. Hold is then padded outside the cone below.
+    set setup_pads {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $before_setup [$inst getName]] && [string match hold* [$inst getName]]} {
+            lappend setup_pads [$inst getName]
+        }
+    }
+    if {[llength $setup_pads] > 0} {
+        remove_buffers {*}$setup_pads
+    }
+    puts "trial: round $round, [llength $setup_pads] delay cells of setup repair taken out of the cone"
     # Pad hold before the cone, so that the new setup paths don't carry the delay
     set held_cone [hold_cone [change_cone]]
     repair_timing -hold -hold_margin $hold_aim -hold_missed_only -setup_margin $select_margin

@@ -4,35 +4,35 @@ almada_tsdf,bench_points_per_kcycle,583
 almada_tsdf,bench_repeat_updates_per_kcycle,500
 almada_tsdf,bench_workload_end_ns,65685
 almada_tsdf,bench_workload_start_ns,45419
-almada_tsdf,cell_area_um2,896464
+almada_tsdf,cell_area_um2,896403
 almada_tsdf,core_area_um2,4.18801e+06
 almada_tsdf,die_area_um2,4.38599e+06
 almada_tsdf,excepted_endpoints,8
 almada_tsdf,exceptions,7
-almada_tsdf,hold_slack_ns,0.033317
+almada_tsdf,hold_slack_ns,0.032715
 almada_tsdf,max_delays_ns,24.999
 almada_tsdf,period_ns,8.333
-almada_tsdf,power_mw,91.8565
-almada_tsdf,setup_slack_ns,0.6209
+almada_tsdf,power_mw,91.858
+almada_tsdf,setup_slack_ns,0.619547
 almada_tsdf,synth_cells,41541
 almada_tsdf,timed_endpoints,39860
-almada_tsdf,wire_length_um,3.35496e+06
+almada_tsdf,wire_length_um,3.35472e+06
 almada_tsdf_b,bench_cycles,14382
 almada_tsdf_b,bench_points_per_kcycle,583
 almada_tsdf_b,bench_repeat_updates_per_kcycle,500
 almada_tsdf_b,bench_workload_end_ns,65685
 almada_tsdf_b,bench_workload_start_ns,45419
-almada_tsdf_b,cell_area_um2,896464
+almada_tsdf_b,cell_area_um2,896403
 almada_tsdf_b,core_area_um2,4.18801e+06
 almada_tsdf_b,die_area_um2,4.38599e+06
 almada_tsdf_b,eco_instances,0
 almada_tsdf_b,excepted_endpoints,8
 almada_tsdf_b,exceptions,7
-almada_tsdf_b,hold_slack_ns,0.032748
+almada_tsdf_b,hold_slack_ns,0.032604
 almada_tsdf_b,max_delays_ns,24.999
 almada_tsdf_b,period_ns,8.333
-almada_tsdf_b,power_mw,91.716
-almada_tsdf_b,setup_slack_ns,0.067324
+almada_tsdf_b,power_mw,91.7174
+almada_tsdf_b,setup_slack_ns,0.265124
 almada_tsdf_b,synth_cells,42124
 almada_tsdf_b,timed_endpoints,39860
-almada_tsdf_b,wire_length_um,3.3831e+06
+almada_tsdf_b,wire_length_um,3.38265e+06

@@ -43,7 +43,7 @@ their number in the runs table.
        revision-B sign-off (101 instances added or moved, run 12, and
        *Revision B ECO*); from release 1.2 a metal-only ECO, with sign-off's
        ``[frozen]`` keeping ``base_layers``, ``make eco-b-count`` counting no
-       cell changed and ``make base-layers`` comparing the GDS files (runs 28 and 30,
+       cell changed and ``make base-layers`` comparing the GDS files (runs 28, 30 and 32,
        *Metal-only revision B, release 1.2*)
    * - R4
      - With equal sequences camera 0 wins every shared bank and camera 1

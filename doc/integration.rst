@@ -209,7 +209,7 @@ and its tree, so that it reaches the register file when the core clock reaches
 the 177 core registers that exchange data with it. The route stage sets them on
 the extracted wires. In release 1.2 the register clock arrives there +0.047,
 -0.012 and -0.028 ns after the core clock at the slow, typical and fast corners
-(``make clock-report``, run 30; the project holds it within 0.100 ns), and its
+(``make clock-report``, runs 30 and 32; the project holds it within 0.100 ns), and its
 mean insertion delay is 1.776, 1.121 and 0.762 ns.
 
 In scan shift both clock pins are driven in phase at 25 MHz.
@@ -416,7 +416,7 @@ Power
 
 At the typical corner (1.20 V, 25 C), on the testbench's spread-scene workload at
 120 MHz and 60 MHz, revision A of release 1.2 draws 91.86 mW and revision B
-91.72 mW (sign-off run 30); the split below is that of release 1.0's revision A
+91.72 mW (sign-off run 32); the split below is that of release 1.0's revision A
 (sign-off run 21, 91.41 mW). The activity covers 20.3 us of the run and comes from
 a simulation without cell delays, so glitch power is left out.
 
@@ -519,6 +519,6 @@ record *Does sign-off extract fill?*). The timing that sign-off judges is
 therefore that of the block without fill, and ``make signoff`` bounds the fill
 itself. It extracts each revision with its delivered metal fill as grounded
 shapes and times both modes at the slow and fast corners. With the fill,
-revision A of release 1.2 has +0.620, +0.032 ns of setup and hold slack, and revision B
-+0.059, +0.030 ns (the worst of both modes, run 30). The views'
+revision A of release 1.2 has +0.619, +0.030 ns of setup and hold slack, and revision B
++0.233, +0.030 ns (the worst of both modes, run 33). The views'
 SPEF files are extracted without fill, like sign-off's.

@@ -4,12 +4,12 @@ Release notes
 Release 1.2
 -----------
 
-Release 1.2 is commit 27a40ef (tag ``v1.2``). It
+Release 1.2 is commit ca97655 (tag ``v1.2``). It
 delivers the same two revisions, with the same RTL, outline, pins and targets as
 release 1.1, but revision B is now a metal-only stepping of revision A: a chip
 team that tapes out revision A makes revision B by changing only the metal and
 via masks. The ECO record is the run record *Metal-only revision B, release 1.2*.
-The release run is run 31 (run record *Release 1.2*).
+The release run is run 33 (run record *Release 1.2*).
 
 Changes
 ~~~~~~~
@@ -31,8 +31,10 @@ Changes
   TopMetal1 (fill only there); every layer below Metal1 is shared.
 * **Revision A built for the change.** A trial stage applies revision B's change
   to the routed revision A and repairs it; revision A then takes the trial's
-  sizes (1,495 cells) and buffers (335, all on revision A's own nets) as its own
-  cells before its final stage, ``11_ready``. Revision A's figures changed as the
+  sizes (1,528 cells) and buffers (306, all on revision A's own nets) as its own
+  cells before its final stage, ``11_ready``. The trial takes out the delay
+  cells that setup repair adds on the new paths' shared nets to keep hold, and
+  pads hold outside them. Revision A's figures changed as the
   table below shows, and it meets every target.
 * **General spares.** Revision A carries 42 kits of inverter, two buffers,
   NAND2, NOR2, AOI21, OAI21, MUX2, XOR2 and a scan flop (420 cells, about 1% of
@@ -59,8 +61,8 @@ Changes
 Figures
 ~~~~~~~
 
-From run 30 (sign-off with ``--record`` on the layouts of commit 4ac434f, which
-commit 27a40ef rebuilds byte for byte in run 31):
+From run 32 (sign-off with ``--record`` on the layouts of commit 72b8f58, which
+commit ca97655 rebuilds byte for byte in run 33):
 
 .. list-table::
    :header-rows: 1
@@ -68,29 +70,29 @@ commit 27a40ef rebuilds byte for byte in run 31):
    * - Figure
      - Revision A
      - Revision B
-   * - Sign-off verdict (run 30 with ``--record``; run 31 with ``--release``)
+   * - Sign-off verdict (run 32 with ``--record``; run 33 with ``--release``)
      - SIGNOFF PASS
      - SIGNOFF PASS
    * - Setup, slow corner, without fill (sign-off)
-     - +0.621 ns
-     - +0.067 ns
+     - +0.620 ns
+     - +0.265 ns
    * - Hold, fast corner, without fill (sign-off)
      - +0.033 ns
      - +0.033 ns
    * - Setup and hold with the delivered fill, grounded
-     - +0.620, +0.032 ns
-     - +0.059, +0.030 ns
+     - +0.619, +0.030 ns
+     - +0.233, +0.030 ns
    * - Register clock against the core clock at the register file (slow, typical, fast)
      - +0.047, -0.012, -0.028 ns (limit 0.100)
      - same tree
    * - Static IR drop
-     - 0.068%
+     - 0.067%
      - 0.067%
    * - Power, typical corner, spread-scene workload
      - 91.86 mW
      - 91.72 mW
    * - Standard-cell area, placed instances
-     - 896,464 um2, 53,722
+     - 896,403 um2, 53,693
      - same cells
    * - ECO: instances added, removed, resized, moved
      -
@@ -99,13 +101,12 @@ commit 27a40ef rebuilds byte for byte in run 31):
 Open items
 ~~~~~~~~~~
 
-* **Revision B's margin** is +0.067 ns at the slow corner (+0.059 ns with the
-  fill), against +0.204 ns on run 28's layout before the clock trim. Its worst
-  path ends at bank 6's SRAM data pin through a 0.65 ns hold cell that the
-  trial's hold repair put on a net that the path shares with revision A's short
-  paths. The trial holds the cone of the new selects during that repair, yet
-  the net lies in the cone; why it was padded was not found. The run record
-  names what to try next.
+* **Revision B's margin** is +0.265 ns at the slow corner (+0.219 ns in 1.1).
+  Its worst path ends at bank 6's SRAM data pin through two delay cells of
+  revision A's own hold repair on that pin's net (1.2 ns together). Release
+  run 31, of commit 27a40ef, had passed with +0.067 ns, when the trial's setup
+  repair still left its own delay cells on the new paths; that commit is not
+  the release. The run record names what to try next.
 * **Sign-off's extraction leaves fill out.** Tried a third time with sign-off
   1.6d in run 29: each corner's SPEF with the fill in the database equals the
   one without it but for ``*DATE``. The ``tool:`` rows ``fill_timing:almada_tsdf``
@@ -115,7 +116,7 @@ Open items
   the GDS files stands beside it.
 * **Revision A's power** rose to 91.86 mW (91.42 mW in 1.1) with the cells
   sized and buffers added for revision B, and its setup margin fell from +0.782
-  to +0.621 ns.
+  to +0.620 ns.
 * **TopMetal2 density (TM2.c)**, **size** (+28% on the first estimate of 31,000
   cells), **one surviving mutant**, **the Murphi models' loop forms**, **timing
   models and port budgets** and **the paths between the two clocks**: as in

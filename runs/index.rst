@@ -322,13 +322,33 @@ slow corners. Figures from the router's own estimate are marked "flow", those fr
      - :doc:`clock_match`, :doc:`metal_only_b`
    * - 31
      - 10
-     - release 1.2: ``make signoff`` from a fresh clone of commit 27a40ef (``v1.2``)
+     - ``make signoff`` from a fresh clone of commit 27a40ef: all 20 steps passed; replaced by commit ca97655
      - +0.621 / +0.067 (sign-off)
      - 0
      - +0.033 / +0.033
      - 0
      - 0; TM2.c on both
      - 896,464 / 896,464
+     - :doc:`release_1.2`
+   * - 32
+     - 10
+     - the trial's setup-repair delay cells kept out of revision B's cone (commit 72b8f58); both revisions with ``--record``
+     - +0.620 / +0.265 (sign-off)
+     - 0
+     - +0.033 / +0.033
+     - 0
+     - 0
+     - 896,403 / 896,403
+     - :doc:`metal_only_b`
+   * - 33
+     - 10
+     - release 1.2: ``make signoff`` from a fresh clone of commit ca97655 (``v1.2``)
+     - +0.620 / +0.265 (sign-off)
+     - 0
+     - +0.033 / +0.033
+     - 0
+     - 0; TM2.c on both
+     - 896,403 / 896,403
      - :doc:`release_1.2`
 
 The cycle match of the restructured RTL against the first release is recorded

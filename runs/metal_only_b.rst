@@ -1,7 +1,7 @@
 Metal-only revision B, release 1.2
 ==================================
 
-Runs 27, 28 and 30. Release 1.1 made revision B from revision A's routed database by
+Runs 27, 28, 30 and 32. Release 1.1 made revision B from revision A's routed database by
 rewiring the spares placed for the rounding change, but its timing repair then
 resized 123 cells, added 4 and shifted 129 (``[frozen] except`` listed them), so
 revision B needed base-layer masks of its own. Release 1.2 makes revision B a
@@ -125,7 +125,14 @@ the SRAM data pin, and the library has those two cells in one drive only.
        routing (one more pad cell)
      - 1,495, 335
      - +0.232 (bank 6; the other lanes +0.486 to +0.848)
-     - metal-only B +0.067 ns (sign-off), shipped in release 1.2
+     - metal-only B +0.067 ns (sign-off); release run 31 passed, then replaced
+   * - 11 (run 32)
+     - as 10, but the delay cells that setup repair adds to keep hold where it
+       buffers (18, all on the cone's nets) are taken out again, and hold is
+       padded outside the cone
+     - 1,528, 306
+     - +0.411 (bank 0; bank 6 +0.463)
+     - metal-only B +0.265 ns (sign-off), shipped in release 1.2
 
 All 344 buffers of attempt 10 lie on nets that revision A has, with their loads,
 since the new selects drive the same ``round_select`` nets and multiplexers as
@@ -136,18 +143,20 @@ and buffers of the select trees; the rest are the adders' cells before the
 integer sign. Repair is not exactly repeatable across layouts: attempt 10's trial
 differs from attempt 9's, since the bias nets route differently.
 On run 30's layout the same method sized 1,495 cells and added 335 buffers,
-again all on revision A's own nets, and again placed no spare buffer.
+and attempt 11 (run 32) 1,528 and 306, again all on revision A's own nets, and
+again placed no spare buffer.
 
-Before and after (run 30)
+Before and after (run 32)
 -------------------------
 
 Release 1.1's figures are those of its record runs 24 and 25; release 1.2's are
-those of run 30, sign-off with ``--record`` on the layouts of commit 4ac434f,
+those of run 32, sign-off with ``--record`` on the layouts of commit 72b8f58,
 whose hand-off files ``runs/manifest_1.2.tsv`` lists. Run 28 had recorded the
 layouts of commit 7231bc3 (A +0.621/+0.029 ns, B +0.204/+0.029 ns); the route
 stage's register-clock trim (run record *Clock match at the register file*)
 then changed revision A's routed layout, the trial ran again on it, and run 30
-replaced those figures. Setup is at the slow corner and hold at the fast corner,
+recorded A +0.621/+0.033 ns and B +0.067/+0.033 ns. Attempt 11 then kept the
+setup repair's delay cells out of the cone, and run 32 replaced those figures. Setup is at the slow corner and hold at the fast corner,
 the worst of both modes.
 
 .. list-table::
@@ -170,7 +179,7 @@ the worst of both modes.
      - 203 rounding spares; no buffer spare and no spare tie-high needed
    * - B: instances rewired, nets with changed pins
      - 312 rewired
-     - 409 rewired, 602 nets (sign-off: 733 nets routed again)
+     - 409 rewired, 602 nets (sign-off: 648 nets routed again)
    * - Delivered GDS files below Metal1
      - differ (Activ, GatPoly, Cont, pSD)
      - equal, all 11 layers (``make base-layers``)
@@ -182,58 +191,60 @@ the worst of both modes.
      - +0.033 ns
    * - B: setup, without fill (sign-off)
      - +0.219 ns
-     - +0.067 ns
+     - +0.265 ns
    * - B: hold, without fill (sign-off)
      - +0.030 ns
      - +0.033 ns
    * - A: setup and hold with the delivered fill, grounded
      - +0.771, +0.034 ns
-     - +0.620, +0.032 ns
+     - +0.619, +0.030 ns
    * - B: setup and hold with the delivered fill, grounded
      - +0.200, +0.033 ns
-     - +0.059, +0.030 ns
+     - +0.233, +0.030 ns
    * - A: power, typical corner
      - 91.42 mW
      - 91.86 mW
    * - A: standard-cell area
      - 877,565 um2
-     - 896,464 um2
+     - 896,403 um2
    * - A: placed instances
      - 52,643
-     - 53,722
+     - 53,693
 
 What limits
 -----------
 
-Revision B's worst path (run 30, +0.067 ns) runs from bank 6's
+Revision B's worst path (run 32, +0.265 ns) runs from bank 6's
 ``update_factor`` register through the multiplier and the integer adder to the
-sign, the rewired spares (``nor2b_2``, ``or2_2``), the select's buffers, two
-``a22oi_1`` cells of the multiplexer with inverter pairs between, a delay cell,
-a ``nand2_2`` and two buffers into ``A_DIN[17]`` of bank 6's SRAM. The delay
-cell (``ready_hold14472``, ``sg13g2_dlygate4sd3_1``, 0.65 ns) is a hold cell
-that the trial's hold repair put on a net of the multiplexer's output, which
-revision A's short paths into that pin share; revision A then took it with the
-rest of the plan. Run 28's layout had the same cell on the same path
-(``ready_hold14485``) at +0.204 ns; on run 30's layout the trial's repair came
-out 0.137 ns worse on that path, since its rounds do not repeat across layouts.
+sign, the rewired spares (``nor2b_2``, ``or2_2``), the select's inverters, an
+``a22oi_1`` of the multiplexer, a buffer and an ``o21ai_1`` into ``A_DIN[26]``
+of bank 6's SRAM. Two delay cells of revision A's own hold repair at routing
+stand on that pin's net (``rebuffer6667``, ``sg13g2_dlygate4sd1_1``, 0.63 ns
+with 99 fF to drive, and ``hold12405``, ``sg13g2_dlygate4sd2_1``, 0.59 ns):
+they pad the hold of revision A's short paths into that pin, which share the
+net with revision B's new ones. Revision A's worst path is
+its own, from an SRAM's read data (+0.620 ns).
 
-The trial holds the cone of the new selects (``hold_cone``: nets and their
-drivers set dont_touch) during its hold repair, yet that net lies in the cone.
-Why the repair still padded it was not found: a weakness of the trial, listed
-in the release notes. Revision A's worst path is its own (+0.621 ns).
+Run 30's worst path of B (+0.067 ns) had carried a 0.65 ns delay cell that the
+trial's setup repair had added on a net of the cone to keep hold where it
+buffered (``hold14472``); a probe that listed the cells that each repair adds
+found 18 such cells in the trial's first round, and none from its hold repair,
+which holds the cone. Attempt 11 takes them out again, and the trial's worst
+slack of B rose from +0.232 to +0.411 ns.
 
-Next, if more margin is wanted: find why the held net was padded and pad the
-SRAM data pins' hold on the private branches of the short paths (the other
-multiplexer inputs), which would free most of that 0.65 ns; and let the trial
-time the final layout once more (a second trial on 11_ready) to win back what
-revision A's legalization and routing of the plan take.
+Next, if more margin is wanted: let revision A's hold repair at routing pad the
+SRAM data pins on the private branches of the short paths (the multiplexer's
+other inputs) rather than on the pin's net, which would take part of those 1.2 ns
+off these paths; and let the trial time the final layout once more (a second
+trial on 11_ready) to win back what revision A's legalization and routing of
+the plan take.
 
 Picture
 -------
 
 .. image:: layout_b.png
 
-Revision B's change over revision A's layout (``make eco-b-picture``, run 30,
+Revision B's change over revision A's layout (``make eco-b-picture``, run 32,
 1,800 pixels wide): the nets whose pins the ECO changed in yellow, the rewired
 cells in the first highlight colour; other signal wires are not drawn. Each
 lane's change sits beside its final adder, next to its SRAM, and the ID
@@ -253,34 +264,37 @@ Checks seen to fail
   So ``base_layers`` compares the databases (the same cells in the same places)
   and reads no GDS, and ``make base-layers`` compares the GDS files.
 
-Sign-off excerpts (run 30)
---------------------------
+Sign-off excerpts (runs 32 and 33)
+----------------------------------
+
+Sign-off's lines are run 32's; the grounded-fill bound, the GDS comparison and
+the ECO counts are from the release run, run 33, on the same layouts.
 
 .. code-block:: text
 
-   PASS  electrical   19 of 19 items passed, 139 s
-   PASS  slack        42 of 42 items passed, 143 s
-   PASS  power        4 of 4 items passed, 387 s
-   PASS  ir           2 of 2 items passed, 465 s
-   PASS  lvs          10 of 10 items passed, 622 s
-   PASS  drc          3 of 3 items passed, 1721 s
+   PASS  electrical   19 of 19 items passed, 164 s
+   PASS  slack        42 of 42 items passed, 169 s
+   PASS  power        4 of 4 items passed, 447 s
+   PASS  ir           2 of 2 items passed, 532 s
+   PASS  lvs          10 of 10 items passed, 717 s
+   PASS  drc          3 of 3 items passed, 2155 s
    PASS  goals        4 of 4 items passed, 0 s
    SIGNOFF PASS almada_tsdf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-   PASS  electrical   19 of 19 items passed, 119 s
-   PASS  slack        42 of 42 items passed, 125 s
-   PASS  frozen       9 of 9 items passed, 211 s
-   PASS  power        4 of 4 items passed, 381 s
-   PASS  ir           2 of 2 items passed, 465 s
-   PASS  lvs          10 of 10 items passed, 632 s
-   PASS  drc          3 of 3 items passed, 1748 s
+   PASS  electrical   19 of 19 items passed, 114 s
+   PASS  slack        42 of 42 items passed, 119 s
+   PASS  frozen       9 of 9 items passed, 260 s
+   PASS  power        4 of 4 items passed, 327 s
+   PASS  ir           2 of 2 items passed, 509 s
+   PASS  lvs          10 of 10 items passed, 779 s
+   PASS  drc          3 of 3 items passed, 2234 s
    PASS  goals        5 of 5 items passed, 0 s
    SIGNOFF PASS almada_tsdf_b: 31 passed; not applicable: rebuilt, levels, record
-   B figures: cells_added=0, cells_removed=0, cells_resized=0, cells_moved=0, nets_rerouted=733, eco_instances=0, setup_slack_ns=0.067324, hold_slack_ns=0.032748
-   fill_timing: A func  setup slow +0.620, hold slow +0.196, setup fast +2.998, hold fast +0.032 ns
-   fill_timing: A shift setup slow +21.588, hold slow +0.196, setup fast +26.626, hold fast +0.032 ns
+   B figures: cells_added=0, cells_removed=0, cells_resized=0, cells_moved=0, nets_rerouted=648, eco_instances=0, setup_slack_ns=0.265124, hold_slack_ns=0.032604
+   fill_timing: A func  setup slow +0.619, hold slow +0.202, setup fast +2.999, hold fast +0.030 ns
+   fill_timing: A shift setup slow +21.572, hold slow +0.202, setup fast +26.621, hold fast +0.030 ns
    fill_timing: A PASS, no negative slack in either mode at either corner with the fill
-   fill_timing: B func  setup slow +0.059, hold slow +0.195, setup fast +2.998, hold fast +0.030 ns
-   fill_timing: B shift setup slow +21.583, hold slow +0.195, setup fast +26.624, hold fast +0.030 ns
+   fill_timing: B func  setup slow +0.233, hold slow +0.200, setup fast +2.999, hold fast +0.030 ns
+   fill_timing: B shift setup slow +21.577, hold slow +0.200, setup fast +26.623, hold fast +0.030 ns
    fill_timing: B PASS, no negative slack in either mode at either corner with the fill
    base_layers: Activ 1/0                equal: the same shapes in the same cells, placed alike (1.9 s)
    base_layers: PASS, the 11 layers below Metal1 are equal (11 of them by hierarchy)

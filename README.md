@@ -11,7 +11,7 @@ SG13G2 at 120 MHz, delivered in two revisions. Revision A truncates the folded
 distance. Revision B rounds it to nearest, as a metal-only stepping of revision A:
 it rewires spare cells that A holds and changes no base layer.
 
-![Placed cells of revision A with each SRAM labelled by its bank; wires and supply straps are not drawn (run 30, layout of release 1.2)](doc/layout.png)
+![Placed cells of revision A with each SRAM labelled by its bank; wires and supply straps are not drawn (run 32, layout of release 1.2)](doc/layout.png)
 
 The SRAMs stand in two columns against the west and east edges, banks 0 to 4 and
 5 to 9 from the north, with their pins facing the channels. Each lane's logic is
@@ -20,11 +20,11 @@ central spine under the point and brick pins on the north edge.
 
 ## Release 1.2
 
-Release 1.2 is commit 27a40ef (tag `v1.2` beside it). Its release run, run 31,
+Release 1.2 is commit ca97655 (tag `v1.2` beside it). Its release run, run 33,
 is `make signoff` on a fresh clone of that commit with an empty HOME, and
 passed all 20 steps ([runs/release_1.2.rst](runs/release_1.2.rst)); CI passed
-on a fresh clone of it (11 of 11 checks in 251 s). The figures below come from run
-30, sign-off with `--record` on the layouts of commit 4ac434f, which 27a40ef
+on a fresh clone of it (11 of 11 checks in 292 s). The figures below come from run
+32, sign-off with `--record` on the layouts of commit 72b8f58, which ca97655
 rebuilds byte for byte, and the hand-off files and
 checksums are in [runs/manifest_1.2.tsv](runs/manifest_1.2.tsv). The ECO record
 is [runs/metal_only_b.rst](runs/metal_only_b.rst); changes and open items in
@@ -34,25 +34,25 @@ commit a75d478 (`v1.1`), release 1.0 commit 8842ed5 (`v1.0`).
 | Target | Specification | Revision A | Revision B | Source |
 |---|---|---|---|---|
 | Sign-off | `SIGNOFF PASS` | PASS | PASS | `signoff run` |
-| Setup, slow corner, 8.333 ns | >= 0 ns | +0.621 ns | +0.067 ns | sign-off `slack` |
+| Setup, slow corner, 8.333 ns | >= 0 ns | +0.620 ns | +0.265 ns | sign-off `slack` |
 | Hold, fast corner | >= 0 ns | +0.033 ns | +0.033 ns | sign-off `slack` |
-| Setup and hold with the delivered fill, grounded | >= 0 ns | +0.620, +0.032 ns | +0.059, +0.030 ns | `make fill-timing`, `eco-b-fill-timing` |
+| Setup and hold with the delivered fill, grounded | >= 0 ns | +0.619, +0.030 ns | +0.233, +0.030 ns | `make fill-timing`, `eco-b-fill-timing` |
 | Metal-only ECO | no cell added, removed, resized or moved | | 0, 0, 0, 0; `[frozen] base_layers` PASS; GDS equal below Metal1 | sign-off `frozen`, `make eco-b-count`, `make base-layers` |
 | ECO budget | 400 instances added or moved | | 0 | sign-off `goals` |
 | Whole deck on the delivered GDS | clean | only TM2.c, the chip's TopMetal2 | same | `make signoff` deck step |
 | Strict antenna deck on the delivered GDS | no marker (the project's check) | 0 markers | 0 markers | `make antenna-strict` |
 | Register clock at the register file | within 0.100 ns of the core clock (the project's limit for review finding R8) | +0.047, -0.012, -0.028 ns (slow, typical, fast) | same tree | `make clock-report` |
-| Static IR drop | 1.5% kept for the block | 0.068% | 0.067% | sign-off `ir` |
+| Static IR drop | 1.5% kept for the block | 0.067% | 0.067% | sign-off `ir` |
 | Power, typical corner | | 91.86 mW | 91.72 mW | sign-off `power` |
 | Outline | die at most 4,390,000 um2 | 2649.12 x 1655.64 um = 4,385,989 um2 | same | sign-off `goals` |
-| Size | about 31,000 cells at 12 banks; corrected plan about 39,700 at 10 | 39,765 logic cells at 10 banks, 53,722 placed | same cells | synthesis, sign-off `placement` |
+| Size | about 31,000 cells at 12 banks; corrected plan about 39,700 at 10 | 39,765 logic cells at 10 banks, 53,693 placed | same cells | synthesis, sign-off `placement` |
 | General spares | about 1% of the logic | 420 cells in 42 kits | same | `flow/spares.tcl` |
-| Hand-off files rebuilt from a fresh clone | equal to the manifest | 24 of 24 files equal (run 31) | | `make manifest-compare` |
+| Hand-off files rebuilt from a fresh clone | equal to the manifest | 24 of 24 files equal (run 33) | | `make manifest-compare` |
 
 ## Status
 
-Closed: both revisions are signed off (`SIGNOFF PASS`, run 30 with `--record`,
-run 31 with `--release` from a fresh clone), and meet setup and hold in both
+Closed: both revisions are signed off (`SIGNOFF PASS`, run 32 with `--record`,
+run 33 with `--release` from a fresh clone), and meet setup and hold in both
 modes with the fill that their GDS carries. Revision B is metal-only against
 revision A: sign-off's frozen check keeps `base_layers` with no exception, and
 the two GDS files are equal below Metal1. Revision A carries general spares,
@@ -60,9 +60,8 @@ listed in the integration notes.
 
 Open (detail in the release notes):
 
-- Revision B's setup margin is thin (+0.067 ns) and rests on a hold cell that
-  the trial put on a shared net; why the trial's held cone did not keep it off
-  is not found.
+- Revision B's worst path (+0.265 ns) carries two delay cells of revision A's
+  hold repair on an SRAM data pin's net, which both revisions' paths share.
 - Sign-off's extraction leaves fill out ([runs/fill_extraction.rst](runs/fill_extraction.rst),
   tried again in run 29), so its timing is that of the unfilled block; the
   grounded-fill bound of `make signoff` stands in (`tool:` rows in `signoff/pending`).

@@ -1,9 +1,9 @@
 # Project checks
 
-CHECKS_DIR ?= build/checks
+CHECKS_DIR ?= $(BUILD_DIR)/checks
 KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_MODELS = $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-SRAM_MODELS = $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+SRAM_MODELS = $(KIT_MODELS)/sg13g2_sram/verilog/$(SRAM_MASTER).v \
 	$(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 .PHONY: fourstate fourstate-bad fourstate_bad_run equiv equiv-bad scan-shift scan-shift-bad scan_shift_bad_run
@@ -15,7 +15,7 @@ define fourstate_run
 	@test -n "$(PDK_ROOT)" || { echo "fourstate: PDK_ROOT is not set"; exit 1; }
 	@mkdir -p $(2)
 	@printf '%s\n' +define+FUNCTIONAL $(SRAM_MODELS) $(CELL_MODELS) $(addprefix $(1)/,$(RTL_FILES)) tests/fourstate_tb.sv > $(2)/files.f
-	@echo "fourstate: simulating $(1)/rtl in four states, log in $(2)/sim.log"
+	@echo "fourstate: simulating $(addprefix $(1)/,$(RTL_FOLDERS)) in four states, log in $(2)/sim.log"
 	@start=$$(date +%s); \
 	$(SIM) -f $(2)/files.f --top fourstate_tb --seed 1 > $(2)/sim.log 2>&1; \
 	status=$$?; \
@@ -31,8 +31,8 @@ fourstate:
 # Show that the run finds a control flop without reset
 fourstate-bad:
 	@rm -rf $(CHECKS_DIR)/fourstate_bad
-	@mkdir -p $(CHECKS_DIR)/fourstate_bad/rtl
-	@cp rtl/*.v $(CHECKS_DIR)/fourstate_bad/rtl/
+	@mkdir -p $(CHECKS_DIR)/fourstate_bad
+	@cp -r $(RTL_FOLDERS) $(CHECKS_DIR)/fourstate_bad/
 	patch -p1 -d $(CHECKS_DIR)/fourstate_bad < tests/cases/fourstate_hold_no_reset.patch
 	@if $(MAKE) --no-print-directory fourstate_bad_run; then \
 		echo "fourstate-bad: the run passed an RTL with a control flop out of reset"; exit 1; \
@@ -46,8 +46,8 @@ fourstate_bad_run:
 	$(call fourstate_run,$(CHECKS_DIR)/fourstate_bad,$(CHECKS_DIR)/fourstate_bad)
 
 # Netlist of a layout stage
-SYNTH_DIR ?= build/synth
-FLOW_DIR ?= build/flow
+SYNTH_DIR ?= $(BUILD_DIR)/synth
+FLOW_DIR ?= $(BUILD_DIR)/flow
 NETLIST_DIR = $(CHECKS_DIR)/netlists
 
 $(NETLIST_DIR)/%.v: $(FLOW_DIR)/%.odb tools/write_netlist.tcl
@@ -155,7 +155,7 @@ define bench_run
 	@test -n "$(PDK_ROOT)" || { echo "bench: PDK_ROOT is not set"; exit 1; }
 	@mkdir -p $(2)
 	@printf '%s\n' +define+FUNCTIONAL -I. $(SRAM_MODELS) $(CELL_MODELS) $(addprefix $(1)/,$(RTL_FILES)) tb/almada_tsdf_tb.sv > $(2)/files.f
-	@echo "bench: test $(3) on $(1)/rtl, log in $(2)/sim.log"
+	@echo "bench: test $(3) on $(addprefix $(1)/,$(RTL_FOLDERS)), log in $(2)/sim.log"
 	@$(SIM) -f $(2)/files.f --top almada_tsdf_tb --seed 1 --threads 1 +test=$(3) +period_ns=8.333 > $(2)/sim.log 2>&1; \
 	status=$$?; \
 	grep -E '^BENCH' $(2)/sim.log | head -8; \
@@ -165,8 +165,8 @@ endef
 # Show that the apply test finds the ports released with an apply pending after a page
 bench-bad:
 	@rm -rf $(CHECKS_DIR)/bench_bad
-	@mkdir -p $(CHECKS_DIR)/bench_bad/rtl
-	@cp rtl/*.v $(CHECKS_DIR)/bench_bad/rtl/
+	@mkdir -p $(CHECKS_DIR)/bench_bad
+	@cp -r $(RTL_FOLDERS) $(CHECKS_DIR)/bench_bad/
 	patch -p1 -d $(CHECKS_DIR)/bench_bad < tests/cases/page_ack_apply_pending.patch
 	@if $(MAKE) --no-print-directory bench_bad_run; then \
 		echo "bench-bad: the apply test passed a release of the ports with an apply pending"; exit 1; \

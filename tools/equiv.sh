@@ -10,7 +10,8 @@ threads=${4:?$usage}
 mutation=${5:-}
 top=almada_tsdf
 library_dir=$FLOW_HOME/platforms/ihp-sg13g2/lib
-libraries=("$library_dir/sg13g2_stdcell_slow_1p08V_125C.lib" "$library_dir/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib")
+sram=${FLOW_SRAM:-RM_IHPSG13_1P_512x64_c2_bm_bist}
+libraries=("$library_dir/sg13g2_stdcell_slow_1p08V_125C.lib" "$library_dir/${sram}_slow_1p08V_125C.lib")
 start=$SECONDS
 
 # Check the inputs

@@ -4,7 +4,9 @@ lassign $argv file_list sdc_file out_dir threads stages_dir
 set top almada_tsdf
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set cell_lib $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set sram_lib $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+# FLOW_SRAM names the design's SRAM (design.mk); release 1.2's 512x64 macro by default
+set sram_master [expr {[info exists ::env(FLOW_SRAM)] ? $::env(FLOW_SRAM) : "RM_IHPSG13_1P_512x64_c2_bm_bist"}]
+set sram_lib $platform/lib/${sram_master}_slow_1p08V_125C.lib
 set_thread_count $threads
 
 # Read the libraries
@@ -13,7 +15,7 @@ read_liberty $cell_lib
 read_liberty $sram_lib
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $platform/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+read_lef $platform/lef/$sram_master.lef
 
 # Keep scan flops, free-running gates and delay cells for the later steps
 set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlygate*}

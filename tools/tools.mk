@@ -3,7 +3,7 @@
 THREADS ?= 8
 
 # Synthesis
-SYNTH = gatesyn
+SYNTH = FLOW_SRAM=$(SRAM_MASTER) gatesyn
 SYNTH_SCRIPT = tools/synth.tcl
 
 # Place and route
@@ -16,6 +16,8 @@ EXTRACT = openroad -no_init -exit
 IMAGE = QT_QPA_PLATFORM=offscreen openroad -no_init -gui
 
 # Simulation and equivalence
+# The equivalence script reads FLOW_SRAM for the design's SRAM library.
+export FLOW_SRAM = $(SRAM_MASTER)
 SIM = poppy sim
 EQUIV = eqcheck --config
 

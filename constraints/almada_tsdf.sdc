@@ -78,9 +78,10 @@ set_load 0.010 [get_ports {scan_out[*]}]
 set_max_fanout 8 [current_design]
 
 # Limit the SRAM outputs' load
-# The SRAM's Liberty gives A_DOUT a max_capacitance of 6.4e-14 pF, a value in farads written in its
-# pF unit, which no wire meets. The constraints hold these pins to the intended 64 fF instead.
-set sram_cells [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist"]
+# The Liberty files of both SRAMs give A_DOUT a max_capacitance of 6.4e-14 pF, a value in farads
+# written in their pF unit, which no wire meets. The constraints hold these pins to the intended
+# 64 fF instead.
+set sram_cells [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_1P_*_c2_bm_bist"]
 set_max_capacitance 0.064 [get_pins -of_objects $sram_cells -filter "direction == output"]
 
 # Count port budgets from the registers' mean clock arrival

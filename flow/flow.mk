@@ -1,12 +1,13 @@
 # Flow targets
 
-SYNTH_DIR ?= build/synth
-FLOW_DIR ?= build/flow
+SYNTH_DIR ?= $(BUILD_DIR)/synth
+FLOW_DIR ?= $(BUILD_DIR)/flow
 FLOW_NETLIST ?= $(SYNTH_DIR)/almada_tsdf.v
 SDC_FILES = constraints/almada_tsdf.sdc
-RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_THREADS=$(THREADS) EXTRACT_COMMAND='$(EXTRACT)'
-FLOW_COMMON = flow/settings.tcl flow/flow.mk tools/tools.mk
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_THREADS=$(THREADS) EXTRACT_COMMAND='$(EXTRACT)' \
+	FLOW_DESIGN=$(DESIGN_JSON) FLOW_SRAM=$(SRAM_MASTER) FLOW_VIEW_CELL=$(VIEW_CELL)
+FLOW_COMMON = flow/settings.tcl flow/flow.mk tools/tools.mk design.mk
 
 .PHONY: synth floorplan place route gds fill-timing density density-bad manifest correlation fill-timing views check-views-bad picture final-picture doc-picture clock-report check-floorplan check-floorplan-bad early FORCE
 
@@ -41,7 +42,7 @@ synth: FORCE
 floorplan: synth
 	$(call content_stage,$(FLOW_DIR)/1_floorplan.stamp,flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_NETLIST),$(FLOW_DIR)/1_floorplan.odb,\
 		$(FLOW_ENV) $(PNR) flow/floorplan.tcl > $(FLOW_DIR)/1_floorplan.log 2>&1)
-	$(call content_stage,$(FLOW_DIR)/2_macros.stamp,flow/macros.tcl $(FLOW_COMMON) $(FLOW_DIR)/1_floorplan.odb,$(FLOW_DIR)/2_macros.odb,\
+	$(call content_stage,$(FLOW_DIR)/2_macros.stamp,flow/macros.tcl flow/macros_pairs.tcl $(FLOW_COMMON) $(FLOW_DIR)/1_floorplan.odb,$(FLOW_DIR)/2_macros.odb,\
 		$(FLOW_ENV) $(PNR) flow/macros.tcl > $(FLOW_DIR)/2_macros.log 2>&1)
 	$(call content_stage,$(FLOW_DIR)/3_pins.stamp,flow/pins.tcl $(FLOW_COMMON) $(FLOW_DIR)/2_macros.odb,$(FLOW_DIR)/3_pins.odb,\
 		$(FLOW_ENV) $(PNR) flow/pins.tcl > $(FLOW_DIR)/3_pins.log 2>&1)
@@ -60,10 +61,10 @@ place: floorplan
 # ready for it, whose layout is revision A's final one
 FINAL_STAGE = 11_ready
 route: place
-	$(call content_stage,$(FLOW_DIR)/7_scan.stamp,flow/scan_stitch.tcl $(FLOW_COMMON) design.json $(FLOW_DIR)/6_place.odb,$(FLOW_DIR)/7_scan.odb,\
+	$(call content_stage,$(FLOW_DIR)/7_scan.stamp,flow/scan_stitch.tcl $(FLOW_COMMON) $(DESIGN_JSON) $(FLOW_DIR)/6_place.odb,$(FLOW_DIR)/7_scan.odb,\
 		$(FLOW_ENV) $(PNR) flow/scan_stitch.tcl > $(FLOW_DIR)/7_scan.log 2>&1)
 	@grep -E '^scan_stitch: [0-9]+ chains' $(FLOW_DIR)/7_scan.log
-	$(call content_stage,$(FLOW_DIR)/8_cts.stamp,flow/cts.tcl $(FLOW_COMMON) $(SDC_FILES) design.json $(FLOW_DIR)/7_scan.odb,$(FLOW_DIR)/8_cts.odb,\
+	$(call content_stage,$(FLOW_DIR)/8_cts.stamp,flow/cts.tcl $(FLOW_COMMON) $(SDC_FILES) $(DESIGN_JSON) $(FLOW_DIR)/7_scan.odb,$(FLOW_DIR)/8_cts.odb,\
 		$(FLOW_ENV) $(PNR) flow/cts.tcl > $(FLOW_DIR)/8_cts.log 2>&1)
 	@grep -E '^cts: [0-9]+ pad cells' $(FLOW_DIR)/8_cts.log
 	$(call content_stage,$(FLOW_DIR)/9_route.stamp,flow/route.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_DIR)/8_cts.odb,$(FLOW_DIR)/9_route.odb,\
@@ -117,30 +118,40 @@ density-bad: gds
 # Hand-off views of the routed layout
 # The abstract, netlist and constraints come from one session, and each corner's timing model and
 # parasitics from a session of its own. Stamps and logs stay in the flow folder.
-VIEWS_DIR ?= build/views
+VIEWS_DIR ?= $(BUILD_DIR)/views
+
+# Copy the layout's GDS into the views, under the design's cell name
+# $(1) is the flow's GDS, $(2) the view. The derivative's top cell is renamed (flow/rename_view.py).
+ifeq ($(VIEW_CELL),almada_tsdf)
+view_gds = cp $(1) $(2)
+CHECK_VIEWS_CELL =
+else
+view_gds = $(GDS_PYTHON) flow/rename_view.py almada_tsdf $(VIEW_CELL) $(1) $(2)
+CHECK_VIEWS_CELL = --cell $(VIEW_CELL)
+endif
 VIEWS_ENV = $(FLOW_ENV) VIEWS_DIR=$(VIEWS_DIR)
-VIEWS_INPUTS = flow/views.tcl $(FLOW_COMMON) $(SDC_FILES) constraints/almada_tsdf_views.sdc $(FLOW_DIR)/$(FINAL_STAGE).odb
+VIEWS_INPUTS = flow/views.tcl flow/rename_view.py $(FLOW_COMMON) $(SDC_FILES) constraints/almada_tsdf_views.sdc $(FLOW_DIR)/$(FINAL_STAGE).odb
 views: route gds
 	@mkdir -p $(VIEWS_DIR)
-	$(call content_stage,$(FLOW_DIR)/views_block.stamp,$(VIEWS_INPUTS),$(VIEWS_DIR)/almada_tsdf.lef,\
+	$(call content_stage,$(FLOW_DIR)/views_block.stamp,$(VIEWS_INPUTS),$(VIEWS_DIR)/$(VIEW_CELL).lef,\
 		$(VIEWS_ENV) VIEWS_SESSION=block $(PNR) flow/views.tcl > $(FLOW_DIR)/views_block.log 2>&1)
-	$(call content_stage,$(FLOW_DIR)/views_slow.stamp,$(VIEWS_INPUTS),$(VIEWS_DIR)/almada_tsdf_slow.lib,\
+	$(call content_stage,$(FLOW_DIR)/views_slow.stamp,$(VIEWS_INPUTS),$(VIEWS_DIR)/$(VIEW_CELL)_slow.lib,\
 		$(VIEWS_ENV) VIEWS_SESSION=slow $(PNR) flow/views.tcl > $(FLOW_DIR)/views_slow.log 2>&1)
-	$(call content_stage,$(FLOW_DIR)/views_typ.stamp,$(VIEWS_INPUTS),$(VIEWS_DIR)/almada_tsdf_typ.lib,\
+	$(call content_stage,$(FLOW_DIR)/views_typ.stamp,$(VIEWS_INPUTS),$(VIEWS_DIR)/$(VIEW_CELL)_typ.lib,\
 		$(VIEWS_ENV) VIEWS_SESSION=typ $(PNR) flow/views.tcl > $(FLOW_DIR)/views_typ.log 2>&1)
-	$(call content_stage,$(FLOW_DIR)/views_fast.stamp,$(VIEWS_INPUTS),$(VIEWS_DIR)/almada_tsdf_fast.lib,\
+	$(call content_stage,$(FLOW_DIR)/views_fast.stamp,$(VIEWS_INPUTS),$(VIEWS_DIR)/$(VIEW_CELL)_fast.lib,\
 		$(VIEWS_ENV) VIEWS_SESSION=fast $(PNR) flow/views.tcl > $(FLOW_DIR)/views_fast.log 2>&1)
-	$(call content_stage,$(FLOW_DIR)/views_gds.stamp,$(FLOW_DIR)/almada_tsdf.gds,$(VIEWS_DIR)/almada_tsdf.gds,\
-		cp $(FLOW_DIR)/almada_tsdf.gds $(VIEWS_DIR)/almada_tsdf.gds)
+	$(call content_stage,$(FLOW_DIR)/views_gds.stamp,$(FLOW_DIR)/almada_tsdf.gds,$(VIEWS_DIR)/$(VIEW_CELL).gds,\
+		$(call view_gds,$(FLOW_DIR)/almada_tsdf.gds,$(VIEWS_DIR)/$(VIEW_CELL).gds))
 	@grep '^worst slack' $(FLOW_DIR)/views_slow.log $(FLOW_DIR)/views_typ.log $(FLOW_DIR)/views_fast.log
-	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(FLOW_DIR)/$(FINAL_STAGE).def --gds $(FLOW_DIR)/almada_tsdf.gds
+	python3 scripts/check_views.py $(CHECK_VIEWS_CELL) --views $(VIEWS_DIR) --def $(FLOW_DIR)/$(FINAL_STAGE).def --gds $(FLOW_DIR)/almada_tsdf.gds
 
 # Show that the views check fails on a bad view of each kind
 # Each case is a linked copy of the views in which one file is replaced by a broken copy. The linked
 # file is removed before the copy is written, so that the views themselves are never changed. A
 # case passes when the check fails on its broken file and on no other.
 VIEWS_DEF ?= $(FLOW_DIR)/$(FINAL_STAGE).def
-VIEWS_BAD_DIR ?= build/views_work/bad
+VIEWS_BAD_DIR ?= $(BUILD_DIR)/views_work/bad
 .PHONY: check_views_bad_run
 check-views-bad: views
 	@$(MAKE) --no-print-directory check_views_bad_run
@@ -216,14 +227,14 @@ check-floorplan-bad:
 
 # Early sign-off on the placed layout
 early: place
-	$(SIGNOFF) run signoff/almada_tsdf.toml --early $(FLOW_DIR)/6_place.def --out build/signoff_early
+	$(SIGNOFF) run signoff/almada_tsdf.toml --early $(FLOW_DIR)/6_place.def --out $(BUILD_DIR)/signoff_early
 
 FORCE:
 
 # Timing models against the flat block
 # Each corner times the routed netlist with its parasitics, and the corner's model alone under a
 # wrapper, each in a session of its own and with the constraints that the models were written with.
-MODEL_COMPARE_DIR ?= build/views_work/model_compare
+MODEL_COMPARE_DIR ?= $(BUILD_DIR)/views_work/model_compare
 .PHONY: model-compare model_compare_run
 model-compare: views
 	@$(MAKE) --no-print-directory model_compare_run
@@ -244,14 +255,14 @@ model_compare_run:
 # Flow extraction against sign-off's on one routed layout
 # CORRELATION_SPEF_DIR is the parasitics folder of a sign-off run of that layout.
 CORRELATION_DB ?= $(FLOW_DIR)/$(FINAL_STAGE).odb
-CORRELATION_SPEF_DIR ?= build/signoff/almada_tsdf/parasitics
-CORRELATION_DIR ?= build/correlation/a
+CORRELATION_SPEF_DIR ?= $(BUILD_DIR)/signoff/almada_tsdf/parasitics
+CORRELATION_DIR ?= $(BUILD_DIR)/correlation/a
 correlation:
 	$(FLOW_ENV) FLOW_THREADS=2 PNR='$(PNR)' scripts/correlation.sh $(CORRELATION_DB) $(CORRELATION_SPEF_DIR) $(CORRELATION_DIR)
 
 # Manifest of both revisions' hand-off files
 # make manifest-compare compares it with the committed manifest of the release, RELEASE_MANIFEST.
-MANIFEST ?= build/manifest.tsv
+MANIFEST ?= $(BUILD_DIR)/manifest.tsv
 RELEASE_MANIFEST ?= runs/manifest_1.2.tsv
 MANIFEST_ARGS = --revision A $(VIEWS_DIR) $(FLOW_DIR)/$(FINAL_STAGE).def --revision B $(ECO_B_VIEWS) $(ECO_B_DIR)/eco_b.def
 .PHONY: manifest-compare manifest-compare-bad
@@ -263,13 +274,13 @@ manifest-compare:
 
 # Show that the comparison fails on a manifest in which one checksum differs
 manifest-compare-bad:
-	@mkdir -p build/manifest_bad
+	@mkdir -p $(BUILD_DIR)/manifest_bad
 	@awk -F '\t' 'BEGIN { OFS = "\t" } $$2 == "almada_tsdf.gds" && !done { $$4 = (substr($$4, 1, 1) == "0" ? "1" : "0") substr($$4, 2); done = 1 } { print }' \
-		$(RELEASE_MANIFEST) > build/manifest_bad/manifest.tsv
-	@if python3 scripts/manifest.py $(MANIFEST_ARGS) --output build/manifest_bad/built.tsv \
-		--compare build/manifest_bad/manifest.tsv > build/manifest_bad/compare.log 2>&1; then \
+		$(RELEASE_MANIFEST) > $(BUILD_DIR)/manifest_bad/manifest.tsv
+	@if python3 scripts/manifest.py $(MANIFEST_ARGS) --output $(BUILD_DIR)/manifest_bad/built.tsv \
+		--compare $(BUILD_DIR)/manifest_bad/manifest.tsv > $(BUILD_DIR)/manifest_bad/compare.log 2>&1; then \
 		echo "manifest-compare-bad: the comparison passed a changed checksum"; exit 1; \
-	elif grep -q '^manifest: revision A almada_tsdf.gds differs' build/manifest_bad/compare.log; then \
+	elif grep -q '^manifest: revision A almada_tsdf.gds differs' $(BUILD_DIR)/manifest_bad/compare.log; then \
 		echo "manifest-compare-bad: the comparison failed on the changed GDS checksum, as it must"; \
 	else \
 		echo "manifest-compare-bad: the comparison failed, but not on the changed checksum"; exit 1; \
@@ -282,7 +293,7 @@ manifest-compare-bad:
 # fails on any negative slack, or on a session that gives no figure.
 FILL_TIMING_DEF ?= $(FLOW_DIR)/$(FINAL_STAGE).def
 FILL_TIMING_GDS ?= $(FLOW_DIR)/almada_tsdf.gds
-FILL_TIMING_DIR ?= build/fill_timing/a
+FILL_TIMING_DIR ?= $(BUILD_DIR)/fill_timing/a
 FILL_TIMING_LABEL ?= A
 .PHONY: fill_timing_run fill-timing-bad
 fill-timing: gds
@@ -306,7 +317,7 @@ fill_timing_run:
 # Show that the fill timing check fails on a layout that misses
 # The logs are those of revision B of release 1.0 with the fill of that release, which missed setup
 # by 0.028 ns; a second case lacks one session's log.
-FILL_TIMING_BAD_DIR ?= build/fill_timing_bad
+FILL_TIMING_BAD_DIR ?= $(BUILD_DIR)/fill_timing_bad
 fill-timing-bad:
 	@rm -rf $(FILL_TIMING_BAD_DIR)
 	@mkdir -p $(FILL_TIMING_BAD_DIR)
@@ -331,12 +342,12 @@ fill-timing-bad:
 
 # Show that the deck's verdict fails when TM2.c is not among the listed failures
 # It reads the report of a finished deck run of revision A (scripts/signoff.sh).
-DECK_REPORT ?= build/signoff_deck/a/report.json
+DECK_REPORT ?= $(BUILD_DIR)/signoff_deck/a/report.json
 .PHONY: deck-verdict-bad
 deck-verdict-bad:
-	@if python3 scripts/deck_verdict.py $(DECK_REPORT) > build/deck_verdict_bad.log 2>&1; then \
+	@if python3 scripts/deck_verdict.py $(DECK_REPORT) > $(BUILD_DIR)/deck_verdict_bad.log 2>&1; then \
 		echo "deck-verdict-bad: the verdict passed TM2.c without its listing"; exit 1; \
-	elif grep -q '^deck_verdict: FAIL rule/TM2.c fail' build/deck_verdict_bad.log; then \
+	elif grep -q '^deck_verdict: FAIL rule/TM2.c fail' $(BUILD_DIR)/deck_verdict_bad.log; then \
 		echo "deck-verdict-bad: the verdict failed on TM2.c, as it must"; \
 	else \
 		echo "deck-verdict-bad: the verdict failed, but not on TM2.c"; exit 1; \

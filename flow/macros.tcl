@@ -27,6 +27,12 @@ set master [[lindex $macros 0] getMaster]
 set macro_width [expr {double([$master getWidth]) / $dbu}]
 set macro_height [expr {double([$master getHeight]) / $dbu}]
 
+# The low-power derivative holds two SRAMs for each bank, placed by flow/macros_pairs.tcl
+if {$macros_per_bank == 2} {
+    source flow/macros_pairs.tcl
+    exit
+}
+
 # Derive the channel height from the core height
 # Each column holds ceil(N/2) rows. Rows pair up round a lane channel, and pairs are parted by a gap.
 set rows [expr {($macro_count + 1) / 2}]

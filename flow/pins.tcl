@@ -92,6 +92,13 @@ foreach inst [$block getInsts] {
 }
 set west_x [lindex [lsort -real -index 2 $west_column] 0 2]
 set west_column [lsort -real -decreasing -index 0 [lsearch -all -inline -index 2 $west_column $west_x]]
+# The spine lies between the west and east columns; a middle column under it does not bound it.
+set east_x 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set east_x [expr {max($east_x, [[$inst getBBox] xMin])}]
+    }
+}
 set spine_west 0
 set spine_east $die_width
 foreach inst [$block getInsts] {
@@ -101,7 +108,7 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     if {[$box xMin] == $west_x} {
         set spine_west [expr {max($spine_west, double([$box xMax]) / $dbu)}]
-    } else {
+    } elseif {[$box xMin] == $east_x} {
         set spine_east [expr {min($spine_east, double([$box xMin]) / $dbu)}]
     }
 }

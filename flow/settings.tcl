@@ -5,7 +5,9 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
-set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+# The design's SRAM comes from design.mk: the 512x64 macro of release 1.2, or the 256x48 macro of the
+# low-power derivative.
+set sram_master [expr {[info exists ::env(FLOW_SRAM)] ? $::env(FLOW_SRAM) : "RM_IHPSG13_1P_512x64_c2_bm_bist"}]
 set sram_lef $platform/lef/$sram_master.lef
 set slow_libs [list \
     $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -25,6 +27,8 @@ set site_width 0.48
 
 # Run
 set top almada_tsdf
+set design_file [expr {[info exists ::env(FLOW_DESIGN)] ? $::env(FLOW_DESIGN) : "design.json"}]
+set view_cell [expr {[info exists ::env(FLOW_VIEW_CELL)] ? $::env(FLOW_VIEW_CELL) : $top}]
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "build/synth/almada_tsdf.v"}]
 set sdc_file constraints/almada_tsdf.sdc
@@ -48,6 +52,13 @@ set macro_pair_gap 30.0
 set macro_halo_pins 8.0
 set macro_halo_back 10.0
 set macro_halo_sides 10.0
+
+# Macros of the low-power derivative
+# Each bank holds two SRAMs, which face the bank's lane channel from either side. Each side column
+# holds four banks and the middle column the rest (doc/plan.rst, Floorplan of the low-power
+# derivative).
+set macros_per_bank [expr {$sram_master eq "RM_IHPSG13_1P_256x48_c2_bm_bist" ? 2 : 1}]
+set macro_side_banks 4
 
 # Pins
 set north_pin_layer Metal4
@@ -237,13 +248,13 @@ proc write_stage {stage} {
     write_def $::flow_dir/$stage.def
 }
 
-# Read the reset ports from design.json
+# Read the reset ports from the design file
 proc reset_ports {} {
     return [exec python3 -c {
-import json
-design = json.load(open("design.json"))
+import json, sys
+design = json.load(open(sys.argv[1]))
 print(" ".join([design["reset"]["port"]] + [reset["port"] for reset in design.get("more_resets", [])]))
-}]
+} $::design_file]
 }
 
 # Find the macro masters

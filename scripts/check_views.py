@@ -8,6 +8,7 @@ import sys
 from collections import Counter, defaultdict
 
 TOP = "almada_tsdf"
+DATABASE_TOP = "almada_tsdf"
 CORNERS = ("slow", "typ", "fast")
 SETTINGS_LISTS = {"slow": "slow_libs", "typ": "typical_libs", "fast": "fast_libs"}
 POWER_PINS = {"VDD", "VSS"}
@@ -177,7 +178,15 @@ class Netlist:
         pins = {}
         for pin, net in re.findall(r"\.(\w+)\s*\(([^()]*)\)", body):
             net = net.strip().replace("\\", "").strip()
-            if net:
+            if net.startswith("{") and net.endswith("}"):
+                # A bus pin joins its bits' nets, the most significant bit first
+                bits = [part.strip() for part in net[1:-1].split(",")]
+                for index, bit in enumerate(bits):
+                    bit_pin = f"{pin}[{len(bits) - 1 - index}]"
+                    if bit and not re.match(r"^\d+'[bhd]", bit):
+                        pins[bit_pin] = bit
+                        self.connections[bit].append((name, bit_pin))
+            elif net:
                 pins[pin] = net
                 self.connections[net].append((name, pin))
         self.instances[name] = (cell, pins)
@@ -590,21 +599,37 @@ def check_gds(path, die, source):
     if abs(box.left) > layout.dbu or abs(box.bottom) > layout.dbu or \
             abs(size[0] - die[0]) > layout.dbu or abs(size[1] - die[1]) > layout.dbu:
         problems.append(f"extent {box}, the DEF's die is 0,0 to {die[0]},{die[1]} um")
-    if source:
+    if source and TOP == DATABASE_TOP:
         with open(path, "rb") as first, open(source, "rb") as second:
             if first.read() != second.read():
                 problems.append(f"differs from {source}")
+    elif source:
+        # A renamed view must equal the flow's GDS but for its top cell's name
+        flow = db.Layout()
+        flow.read(source)
+        if [cell.name for cell in flow.top_cells()] != [DATABASE_TOP]:
+            problems.append(f"{source} has no single top cell {DATABASE_TOP}")
+        else:
+            flow.rename_cell(flow.top_cell().cell_index(), TOP)
+            if not db.LayoutDiff().compare(layout, flow):
+                problems.append(f"differs from {source} beyond the top cell's name")
     summary = f"top cell {TOP}, {size[0]:.2f} x {size[1]:.2f} um, {os.path.getsize(path) / 1e6:.1f} MB"
+    if source and TOP != DATABASE_TOP:
+        return problems, summary + f", equal to the flow's but for the top cell's name {DATABASE_TOP}"
     return problems, summary + (", equal to the flow's" if source else "")
 
 
 def main():
+    global TOP, SDC_FILES
     parser = argparse.ArgumentParser(description="Check the hand-off views of the block.")
     parser.add_argument("--views", required=True, help="folder of the views")
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF that the views come from")
     parser.add_argument("--gds", help="flow's GDS that the view must equal")
     parser.add_argument("--settings", default="flow/settings.tcl", help="flow settings that name each corner's libraries")
+    parser.add_argument("--cell", default=TOP, help="cell name of the views, where it differs from the database's")
     args = parser.parse_args()
+    TOP = args.cell
+    SDC_FILES = {"func": f"{TOP}.sdc", "shift": f"{TOP}_shift.sdc"}
 
     problems = 0
 
@@ -629,8 +654,8 @@ def main():
 
     # Read the routed design and the kit's corners
     design, die, pins = read_def(args.def_file)
-    if design != TOP:
-        report(args.def_file, [f"design {design}, expected {TOP}"], "")
+    if design != DATABASE_TOP:
+        report(args.def_file, [f"design {design}, expected {DATABASE_TOP}"], "")
     print(f"check_views: {args.def_file} die {die[0]} x {die[1]} um, {len(pins)} signal pins")
     try:
         kit = kit_corners(args.settings)

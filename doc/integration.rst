@@ -119,10 +119,11 @@ the revision and bits 7:0 the bank count.
 Spares and metal-only changes
 -----------------------------
 
-Revision A carries three sets of spare cells. Each spare's inputs are tied low by
-an ``sg13g2_tielo`` beside it (at most 8 inputs a tie) and its output is open;
-each is ``dont_touch`` in the database. The run record *Metal-only revision B,
-release 1.2* gives the figures below and how they were chosen.
+Revision A carries two sets of spare cells, 831 cells with their ties. Each
+spare's inputs are tied low by an ``sg13g2_tielo`` beside it (at most 8 inputs a
+tie) and its output is open; each is ``dont_touch`` in the database. The run
+record *Metal-only revision B, release 1.2* gives the figures below and how they
+were chosen.
 
 .. list-table::
    :header-rows: 1
@@ -137,17 +138,16 @@ release 1.2* gives the figures below and how they were chosen.
        as revision B needs) and 72 ties
      - revision B's rounding and ID change, beside the cells that it rewires;
        revision B leaves the 10 TIEHI spares unused
-   * - Revision B's buffers
-     - ``spare_eco_*``
-     - 110 buffers, inverters and delay cells, each with its own tie
-       (``spare_eco_*_tie``)
-     - the buffers that revision B's new select nets need, where the change's
-       trial placed them
    * - General spares
      - ``<unit>.spare_gen_<kind>_<n>``, ties ``<unit>.spare_gen_tie_<n>``
      - 42 kits of 10 cells (420 cells, 1.06% of the 39,765 logic cells of
        synthesis) and 126 ties
      - changes that are not known yet
+
+Revision A holds no spare buffers for revision B. The 306 buffers that revision
+B's new selects need lie on nets that revision A already has, so revision A
+carries them as its own cells, and the flow's list of buffer spares
+(``11_ready_spares.txt``) is empty.
 
 Each general kit holds one each of ``sg13g2_inv_1``, ``sg13g2_buf_1``,
 ``sg13g2_buf_4``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``,

@@ -33,7 +33,7 @@ Every one of its 14 steps passed, in 31.6 minutes.
    SIGNOFF PASS almada_tsdf_b: 31 passed; not applicable: lock, rebuilt, levels
 
 The ``lock`` check is not applicable in a clone, which has no locked copy of the
-limits beside it ("there is no ../shared/lock, so nothing was compared"); the
+limits beside it ("there is no [locked copy], so nothing was compared"); the
 working repository's runs 21 and 22 passed it. Both ``record`` checks compared the rebuilt layouts' figures with run 21's, so the
 release repeats setup +0.788 and +0.223 ns and hold +0.021 and +0.034 ns, and the
 ECO again changed 137 instances by sign-off's count (8 added and 120 moved by the

@@ -45,7 +45,7 @@ Sign-off
    SIGNOFF PASS almada_tsdf_b: 31 passed; not applicable: lock, rebuilt, levels
 
 The ``lock`` check is not applicable in a clone, which has no locked copy of the
-limits beside it ("there is no ../shared/lock, so nothing was compared"); the
+limits beside it ("there is no [locked copy], so nothing was compared"); the
 working repository's runs 24 and 25 passed it. Both ``record`` checks compared
 the rebuilt layouts' figures with those that runs 24 and 25 recorded, so the
 release repeats setup +0.782 and +0.219 ns, hold +0.033 and +0.030 ns, and

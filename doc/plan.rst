@@ -549,6 +549,99 @@ macro's pins. Signals route on Metal2 to Metal5, and only Metal5 crosses a macro
 The grid has Metal1 rails, Metal5 stripes east to west and TopMetal1 stripes north
 to south with the supply pins. TopMetal2 stays empty for the chip.
 
+Low-power derivative
+--------------------
+
+The low-power derivative holds each bank's 512 words in two
+RM_IHPSG13_1P_256x48_c2_bm_bist macros instead of one 512x64 macro with 16 bits
+masked off. Address bit 8 chooses the macro, and only the addressed one is enabled
+for a read or a write. The read data come from the macro that was read, as bit 8
+was registered at the read, because a macro holds its data until its own next read
+while the other one may be written meanwhile. Ports, clocks, modes, budgets,
+registers and behaviour are those of the design above, cycle for cycle. Its views
+carry the cell name ``almada_tsdf_lp``. By the two macros' Liberty files at the
+typical corner, a read takes 37.82 and a write 48.44 units of internal energy,
+against 68.90 and 80.02 for the 512x64, and the slow corner's clock to read data
+is 5.26 ns against 6.42 ns. Build it with ``make VARIANT=lp``.
+
+Floorplan of the low-power derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline follows the same rule: a rectangle of 1.6 to 1, long edge north,
+whose core the synthesized cells before scan (687,706 um2) and the twenty macros
+(1,417,018 um2) fill to 52%. That gives a core of 2,546.4 x 1,591.4 um. Each
+bank's two macros stand one above the other, the upper one facing south and the
+lower one north, so that both face the lane's channel between them and their equal
+pins lie across it from each other. The table derives the arrangement and the
+three that were rejected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrangement
+     - Lane channel
+     - Rows beside a lane
+     - Spine
+     - Outcome
+   * - Two columns of five stacked pairs
+     - 56.7 um
+     - 26,700 um2
+     - 1,293 um
+     - rejected: below the 60 um that the macro script allows, and under half
+       of what a lane needs
+   * - Two columns of pairs side by side
+     - 137.8 um
+     - 79,950 um2
+     - 40 um
+     - rejected: no room for the voxelizers, router and engine
+   * - Three columns of stacked pairs (4, 3, 3 banks)
+     - 137.8 um
+     - 79,950 um2
+     - two strips of about 330 um
+     - rejected: the middle column parts the spine under the north pins, and
+       the far lanes' buses cross another column's channels
+   * - Four stacked pairs in each side column, two in a middle column against
+       the south edge
+     - 137.8 um
+     - 79,950 um2 (side), 72,650 um2 (middle)
+     - 1,293 um, over its whole width for the north 800 um
+     - chosen
+
+A lane's channel is the core height less eight macro heights and three 30 um
+gaps between the backs of neighbouring banks, divided by the four banks of a side
+column: (1,591.4 - 8 x 118.78 - 3 x 30) / 4 = 137.8 um. The pin-side halos of
+8 um leave 121.8 um of rows (32 rows). In a side column the rows run 656.5 um from
+the core's edge to the spine, and under a middle pair 596.5 um, with the spine on
+either side. A lane alone synthesizes to 42,016 um2 of cells (40,915 um2 in the
+512x64 design, ``tools/unit_area.tcl``), which at the placement density of 0.62
+needs about 67,800 um2 of rows. Each channel holds one lane, where a channel of
+the 512x64 design (200.4 um, 155,700 um2 of rows) held two, about 77,900 um2 each.
+
+The middle column is 780.7 um high and stands at the centre of the spine, with
+348.6 um of rows on either side. The spine keeps its full 1,293.3 um over the
+north 800 um, where the voxelizers, the router, the brick engine, the control and
+the register file lie. The north pins keep the hub's order over the spine's
+thirds: camera 0 (66 pins at 2.4 um, 158 um) centred at x = 902 um, camera 1 at
+1,333 um and the brick port (102 pins, 245 um) at 1,764 um, so that the row spans
+823 to 1,887 um of the spine's 687 to 1,980 um. The register port and the clocks
+(102 pins at 1.26 um) face the west column's first channel and the scan pins (34)
+its second.
+
+The point buses run south from their pins into the voxelizers in the spine's west
+and middle thirds, and the brick bus into the engine in its east third. Each
+lane's buses (its queue's update word, the engine's address and data and the read
+data back) leave the router and the engine and run west or east along the spine
+to the side columns' channel mouths at x = 687 and 1,980 um, at channel centres of
+y = 1,420, 1,016, 611 and 207 um, or south past the middle column to its channel
+mouths at x = 1,025 and 1,642 um, at y = 611 and 207 um. No lane's bus crosses
+another bank's channel. Banks 0 to 3 stand in the west column from north to
+south, 4 and 5 in the middle column and 6 to 9 in the east column.
+
+The grid is the same. The macros' Metal4 supply strips (the shortest, VDD!, is
+38.8 um high) are crossed by the Metal5 stripes at their 25.2 um pitch in either
+orientation. The run record *First placement, low-power derivative* compares the
+first placement with this derivation.
+
 Verification
 ------------
 

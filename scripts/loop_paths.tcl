@@ -2,8 +2,16 @@
 
 source flow/settings.tcl
 set stage [expr {[info exists ::env(LOOP_STAGE)] ? $::env(LOOP_STAGE) : "6_place"}]
+# Time a routed stage on its extracted wires behind its tree, a placed one on estimates
+set routed [expr {[info exists ::env(LOOP_ROUTED)] && $::env(LOOP_ROUTED)}]
+set ::clock_tree_built $routed
 read_stage $stage 1
-estimate_parasitics -placement
+if {$routed} {
+    set_propagated_clock [all_clocks]
+    extract_routed $flow_dir/reports/loop_paths {slow}
+} else {
+    estimate_parasitics -placement
+}
 file mkdir $flow_dir/reports
 set report_file $flow_dir/reports/loop_paths.rpt
 puts "loop_paths: stage $stage"
@@ -112,11 +120,23 @@ worst_path "ports to head" [get_ports {pt0_* pt1_*}] $head_ends
 set stage_r [register_cells {bank*.u_lane.stored_word* bank*.u_lane.issue_* bank*.u_lane.forward_* bank*.u_lane.word_*}]
 set stage_a_ends [endpoint_pins {bank*.u_lane.update_*}]
 set stage_a [register_cells {bank*.u_lane.update_*}]
-set sram_ends [endpoint_pins {bank*.u_lane.memory.memory}]
+set sram_ends [endpoint_pins {bank*.u_lane.memory.memory*}]
 set forward_ends [endpoint_pins {bank*.u_lane.forward_voxel* bank*.u_lane.forward_other_voxel*}]
 worst_path "lane stage A" $stage_r $stage_a_ends
 worst_path "lane stage B to SRAM" $stage_a $sram_ends
 worst_path "lane stage B to forward" $stage_a $forward_ends
+
+# SRAM read and ports
+set sram_cells [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_1P_*"]
+worst_path "SRAM read" $sram_cells [all_registers -data_pins]
+set data_inputs {}
+foreach port [all_inputs] {
+    if {![string match clk_* [get_full_name $port]]} {
+        lappend data_inputs [get_full_name $port]
+    }
+}
+worst_path "input ports" [get_ports $data_inputs] [all_registers -data_pins]
+worst_path "output ports" [all_registers -clock_pins] [all_outputs]
 
 # Write the table
 set channel [open $report_file a]

@@ -4,6 +4,7 @@
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
+include design.mk
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
@@ -12,9 +13,15 @@ include eco/eco.mk
 # First RTL release, kept by its commit
 FIRST_RELEASE = b57ba0301627e467e190ff78145efe782695f476
 
-SIGNOFF_CONFIG = signoff/almada_tsdf.toml
+# Release 1.2, from which the low-power derivative departs
+RELEASE_1_2 = ca97655261dc62516f706cf6a20012faebfb530e
 
-.PHONY: all test ci model-test cycle-match cycle-match-bad loop-paths bench signoff help check-placed check-placed-bad \
+SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
+
+# Folders of the design's RTL files: rtl, and rtl_lp for the derivative
+RTL_FOLDERS = $(sort $(patsubst %/,%,$(dir $(RTL_FILES))))
+
+.PHONY: all test ci model-test cycle-match cycle-match-bad cycle-match-lp cycle-match-lp-bad loop-paths congestion-map bench signoff help check-placed check-placed-bad \
 	antenna-strict antenna-strict-a antenna-strict-b antenna-strict-bad
 
 all: place
@@ -29,22 +36,53 @@ model-test:
 
 # Testbench on the RTL
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD_DIR)/signoff_bench
 
 # Lockstep run of the first release against the current RTL
+# The derivative is matched against release 1.2 instead (cycle-match-lp).
+ifeq ($(VARIANT),lp)
+cycle-match: cycle-match-lp
+cycle-match-bad: cycle-match-lp-bad
+else
 cycle-match:
-	python3 scripts/cycle_match.py --first $(FIRST_RELEASE) --out build/cycle_match --jobs $(THREADS)
+	python3 scripts/cycle_match.py --first $(FIRST_RELEASE) --out $(BUILD_DIR)/cycle_match --jobs $(THREADS)
 
 # Show that the cycle match finds a ready one cycle late
 cycle-match-bad:
-	@python3 scripts/cycle_match.py --first $(FIRST_RELEASE) --out build/cycle_match_bad --jobs $(THREADS) \
-		--patch tests/cases/cycle_match_late_ready.patch > build/cycle_match_bad.log 2>&1; \
+	@python3 scripts/cycle_match.py --first $(FIRST_RELEASE) --out $(BUILD_DIR)/cycle_match_bad --jobs $(THREADS) \
+		--patch tests/cases/cycle_match_late_ready.patch > $(BUILD_DIR)/cycle_match_bad.log 2>&1; \
 	status=$$?; \
-	cat build/cycle_match_bad.log; \
-	if [ $$status -ne 0 ] && grep -q '^cycle-match: .*, cycle mismatch' build/cycle_match_bad.log; then \
+	cat $(BUILD_DIR)/cycle_match_bad.log; \
+	if [ $$status -ne 0 ] && grep -q '^cycle-match: .*, cycle mismatch' $(BUILD_DIR)/cycle_match_bad.log; then \
 		echo "cycle-match-bad: the cycle match found the late ready as it must"; \
 	else \
 		echo "cycle-match-bad: the cycle match did not report a cycle mismatch"; exit 1; \
+	fi
+endif
+
+# Lockstep run of release 1.2 against the low-power derivative, in revisions A and B
+# Both revisions run even when the first fails.
+CYCLE_MATCH_LP_DIR = build/lp/cycle_match
+cycle-match-lp:
+	@mkdir -p $(CYCLE_MATCH_LP_DIR)
+	@status=0; \
+	python3 scripts/cycle_match.py --first $(RELEASE_1_2) --design design_lp.json --out $(CYCLE_MATCH_LP_DIR)/a \
+		--jobs $(THREADS) || status=1; \
+	python3 scripts/cycle_match.py --first $(RELEASE_1_2) --design design_lp.json --out $(CYCLE_MATCH_LP_DIR)/b \
+		--jobs $(THREADS) --revision-b eco/revision_b.patch || status=1; \
+	exit $$status
+
+# Show that the derivative's cycle match finds the read-half select one edge late
+cycle-match-lp-bad:
+	@mkdir -p $(CYCLE_MATCH_LP_DIR)
+	@python3 scripts/cycle_match.py --first $(RELEASE_1_2) --design design_lp.json --out $(CYCLE_MATCH_LP_DIR)/bad \
+		--jobs $(THREADS) --patch tests/cases/cycle_match_late_half_select.patch > $(CYCLE_MATCH_LP_DIR)/bad.log 2>&1; \
+	status=$$?; \
+	cat $(CYCLE_MATCH_LP_DIR)/bad.log; \
+	if [ $$status -ne 0 ] && grep -q '^cycle-match: .*, cycle mismatch' $(CYCLE_MATCH_LP_DIR)/bad.log; then \
+		echo "cycle-match-lp-bad: the cycle match found the late half select as it must"; \
+	else \
+		echo "cycle-match-lp-bad: the cycle match did not report a cycle mismatch"; exit 1; \
 	fi
 
 # Worst accept and lane loop paths of the placed design
@@ -53,6 +91,13 @@ loop-paths: place
 	status=$$?; \
 	grep '^loop_paths' $(FLOW_DIR)/loop_paths.log; \
 	exit $$status
+
+# Routing congestion map of the placed design, with the macros outlined
+congestion-map: place
+	$(FLOW_ENV) CONGESTION_STAGE=6_place CONGESTION_CSV=$(FLOW_DIR)/6_place_congestion.csv $(IMAGE) scripts/congestion_picture.tcl \
+		> $(FLOW_DIR)/congestion.log 2>&1 || { tail -5 $(FLOW_DIR)/congestion.log; exit 1; }
+	python3 scripts/congestion_png.py $(FLOW_DIR)/6_place_congestion.csv $(FLOW_DIR)/6_place_congestion.png --def $(FLOW_DIR)/6_place.def \
+		--macro-size $(shell python3 -c 'import re, sys; t = open(sys.argv[1]).read(); print(*re.search(r"SIZE (\S+) BY (\S+)", t).groups())' $(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(SRAM_MASTER).lef)
 
 # Constraints, macros and supplies of the placed design
 check-placed: place
@@ -72,16 +117,16 @@ check-placed-bad: place
 # A net counts as protected only through a diode joined to the gate on the layer being judged
 # (scripts/antenna_strict.sh). Each revision takes about 13 minutes.
 antenna-strict: antenna-strict-a antenna-strict-b
-antenna-strict-a: gds
-	bash scripts/antenna_strict.sh $(FLOW_DIR)/almada_tsdf.gds almada_tsdf build/antenna/a
-antenna-strict-b: eco-b-gds
-	bash scripts/antenna_strict.sh $(ECO_B_DIR)/almada_tsdf_b.gds almada_tsdf build/antenna/b
+antenna-strict-a: views
+	bash scripts/antenna_strict.sh $(VIEWS_DIR)/$(VIEW_CELL).gds $(VIEW_CELL) $(BUILD_DIR)/antenna/a
+antenna-strict-b: eco-b-views
+	bash scripts/antenna_strict.sh $(ECO_B_VIEWS)/$(VIEW_CELL).gds $(VIEW_CELL) $(BUILD_DIR)/antenna/b
 
 # Show that the strict antenna check fails on an inverter whose input carries a long strip
 antenna-strict-bad:
-	@mkdir -p build/antenna
-	$(GDS_PYTHON) scripts/antenna_bad_gds.py build/antenna/bad.gds
-	@if bash scripts/antenna_strict.sh build/antenna/bad.gds antenna_bad build/antenna/bad; then \
+	@mkdir -p $(BUILD_DIR)/antenna
+	$(GDS_PYTHON) scripts/antenna_bad_gds.py $(BUILD_DIR)/antenna/bad.gds
+	@if bash scripts/antenna_strict.sh $(BUILD_DIR)/antenna/bad.gds antenna_bad $(BUILD_DIR)/antenna/bad; then \
 		echo "antenna-strict-bad: the check passed the long strip"; exit 1; \
 	else \
 		echo "antenna-strict-bad: the check failed on the long strip, as it must"; \
@@ -89,19 +134,21 @@ antenna-strict-bad:
 
 # Whole sign-off of both revisions and the project's own checks
 signoff:
-	THREADS=$(THREADS) bash scripts/signoff.sh
+	THREADS=$(THREADS) VARIANT=$(VARIANT) bash scripts/signoff.sh
 
 help:
 	@echo "make test         continuous integration checks"
 	@echo "make model        Murphi models (outside CI)"
 	@echo "make cycle-match  first release against the current RTL"
 	@echo "make cycle-match-bad  the cycle match on a deliberately late ready"
+	@echo "make cycle-match-lp  release 1.2 against the low-power derivative, revisions A and B"
+	@echo "make cycle-match-lp-bad  the derivative's cycle match on a read-half select one edge late"
 	@echo "make bench-bad     the apply test on a page acknowledge that drops a pending apply"
 	@echo "make loop-paths   worst accept and lane loop paths after placement"
 	@echo "make place        synthesis through detailed placement"
 	@echo "make eco-b        revision B rounding ECO on a copy of the routed layout, with its change count"
 	@echo "make eco-b-gds    GDS of the revision B layout"
-	@echo "make eco-b-views  hand-off views of revision B in build/views_b"
+	@echo "make eco-b-views  hand-off views of revision B in $(BUILD_DIR)/views_b"
 	@echo "make eco-b-equiv  revision B netlist against the patched RTL"
 	@echo "make eco-b-test   lane unit test on the patched RTL"
 	@echo "make eco-b-synth  synthesis of the patched RTL, the reference netlist of revision B"

@@ -1,20 +1,21 @@
 # Revision B rounding ECO
 
-ECO_B_DIR ?= build/flow_eco_b
+ECO_B_DIR ?= $(BUILD_DIR)/flow_eco_b
 ECO_B_RTL = $(ECO_B_DIR)/rtl_b
 ECO_B_BUDGET = 400
 
 .PHONY: eco-b-density eco-b-views eco-b-rtl eco-b-synth eco-b-test eco-b eco-b-count eco-b-count-bad eco-b-gds eco-b-equiv eco-b-signoff
 
 # Copy the frozen RTL and apply the revision B patch
-# The design description of the copy is written beside it for sign-off.
+# Every folder of the design's files is copied, so the derivative's copy holds rtl_lp too. The
+# design description of the copy is written beside it for sign-off.
 eco-b-rtl:
 	@rm -rf $(ECO_B_RTL)
 	@mkdir -p $(ECO_B_RTL)
-	cp -r rtl $(ECO_B_RTL)/
+	cp -r $(RTL_FOLDERS) $(ECO_B_RTL)/
 	patch -p1 -d $(ECO_B_RTL) < eco/revision_b.patch
 	@printf '%s\n' $(addprefix $(ECO_B_RTL)/,$(RTL_FILES)) > $(ECO_B_DIR)/rtl_b_files.f
-	python3 eco/design_b.py $(ECO_B_RTL) $(ECO_B_DIR)/design_b.json
+	python3 eco/design_b.py $(ECO_B_RTL) $(ECO_B_DIR)/design_b.json --design $(DESIGN_JSON)
 
 # Synthesize the patched RTL as the reference netlist of revision B
 eco-b-synth: eco-b-rtl
@@ -77,45 +78,45 @@ eco-b-equiv: eco-b eco-b-rtl
 
 # Whole sign-off of revision B
 eco-b-signoff: eco-b-gds eco-b-synth
-	$(SIGNOFF) run signoff/almada_tsdf_b.toml -D flow=$(FLOW_DIR) -D eco=$(ECO_B_DIR) -j $(THREADS) --out build/signoff/almada_tsdf_b
+	$(SIGNOFF) run signoff/$(SIGNOFF_NAME)_b.toml -D flow=$(FLOW_DIR) -D eco=$(ECO_B_DIR) -j $(THREADS) --out $(BUILD_DIR)/signoff/$(SIGNOFF_NAME)_b
 
 # Hand-off views of revision B
 # The same sessions as revision A's views, from the ECO's database.
-ECO_B_VIEWS ?= build/views_b
+ECO_B_VIEWS ?= $(BUILD_DIR)/views_b
 ECO_B_VIEWS_ENV = $(FLOW_ENV) VIEWS_DIR=$(ECO_B_VIEWS) VIEWS_DATABASE=$(ECO_B_DIR)/eco_b.odb
-ECO_B_VIEWS_INPUTS = flow/views.tcl $(FLOW_COMMON) $(SDC_FILES) constraints/almada_tsdf_views.sdc $(ECO_B_DIR)/eco_b.odb
+ECO_B_VIEWS_INPUTS = flow/views.tcl flow/rename_view.py $(FLOW_COMMON) $(SDC_FILES) constraints/almada_tsdf_views.sdc $(ECO_B_DIR)/eco_b.odb
 eco-b-views: eco-b-gds
 	@mkdir -p $(ECO_B_VIEWS)
-	$(call content_stage,$(ECO_B_DIR)/views_block.stamp,$(ECO_B_VIEWS_INPUTS),$(ECO_B_VIEWS)/almada_tsdf.lef,\
+	$(call content_stage,$(ECO_B_DIR)/views_block.stamp,$(ECO_B_VIEWS_INPUTS),$(ECO_B_VIEWS)/$(VIEW_CELL).lef,\
 		$(ECO_B_VIEWS_ENV) VIEWS_SESSION=block $(PNR) flow/views.tcl > $(ECO_B_DIR)/views_block.log 2>&1)
-	$(call content_stage,$(ECO_B_DIR)/views_slow.stamp,$(ECO_B_VIEWS_INPUTS),$(ECO_B_VIEWS)/almada_tsdf_slow.lib,\
+	$(call content_stage,$(ECO_B_DIR)/views_slow.stamp,$(ECO_B_VIEWS_INPUTS),$(ECO_B_VIEWS)/$(VIEW_CELL)_slow.lib,\
 		$(ECO_B_VIEWS_ENV) VIEWS_SESSION=slow $(PNR) flow/views.tcl > $(ECO_B_DIR)/views_slow.log 2>&1)
-	$(call content_stage,$(ECO_B_DIR)/views_typ.stamp,$(ECO_B_VIEWS_INPUTS),$(ECO_B_VIEWS)/almada_tsdf_typ.lib,\
+	$(call content_stage,$(ECO_B_DIR)/views_typ.stamp,$(ECO_B_VIEWS_INPUTS),$(ECO_B_VIEWS)/$(VIEW_CELL)_typ.lib,\
 		$(ECO_B_VIEWS_ENV) VIEWS_SESSION=typ $(PNR) flow/views.tcl > $(ECO_B_DIR)/views_typ.log 2>&1)
-	$(call content_stage,$(ECO_B_DIR)/views_fast.stamp,$(ECO_B_VIEWS_INPUTS),$(ECO_B_VIEWS)/almada_tsdf_fast.lib,\
+	$(call content_stage,$(ECO_B_DIR)/views_fast.stamp,$(ECO_B_VIEWS_INPUTS),$(ECO_B_VIEWS)/$(VIEW_CELL)_fast.lib,\
 		$(ECO_B_VIEWS_ENV) VIEWS_SESSION=fast $(PNR) flow/views.tcl > $(ECO_B_DIR)/views_fast.log 2>&1)
-	$(call content_stage,$(ECO_B_DIR)/views_gds.stamp,$(ECO_B_DIR)/almada_tsdf_b.gds,$(ECO_B_VIEWS)/almada_tsdf.gds,\
-		cp $(ECO_B_DIR)/almada_tsdf_b.gds $(ECO_B_VIEWS)/almada_tsdf.gds)
+	$(call content_stage,$(ECO_B_DIR)/views_gds.stamp,$(ECO_B_DIR)/almada_tsdf_b.gds,$(ECO_B_VIEWS)/$(VIEW_CELL).gds,\
+		$(call view_gds,$(ECO_B_DIR)/almada_tsdf_b.gds,$(ECO_B_VIEWS)/$(VIEW_CELL).gds))
 	@grep '^worst slack' $(ECO_B_DIR)/views_slow.log $(ECO_B_DIR)/views_typ.log $(ECO_B_DIR)/views_fast.log
-	python3 scripts/check_views.py --views $(ECO_B_VIEWS) --def $(ECO_B_DIR)/eco_b.def --gds $(ECO_B_DIR)/almada_tsdf_b.gds
+	python3 scripts/check_views.py $(CHECK_VIEWS_CELL) --views $(ECO_B_VIEWS) --def $(ECO_B_DIR)/eco_b.def --gds $(ECO_B_DIR)/almada_tsdf_b.gds
 
 # Show that the views check fails on a bad view of each kind in revision B
 .PHONY: eco-b-check-views-bad
 eco-b-check-views-bad: eco-b-views
 	@$(MAKE) --no-print-directory check_views_bad_run VIEWS_DIR=$(ECO_B_VIEWS) VIEWS_DEF=$(ECO_B_DIR)/eco_b.def \
-		VIEWS_BAD_DIR=build/views_work/bad_b
+		VIEWS_BAD_DIR=$(BUILD_DIR)/views_work/bad_b
 
 # Timing models of revision B against its flat block
 .PHONY: eco-b-model-compare
 eco-b-model-compare: eco-b-views
-	@$(MAKE) --no-print-directory model_compare_run VIEWS_DIR=$(ECO_B_VIEWS) MODEL_COMPARE_DIR=build/views_work/model_compare_b
+	@$(MAKE) --no-print-directory model_compare_run VIEWS_DIR=$(ECO_B_VIEWS) MODEL_COMPARE_DIR=$(BUILD_DIR)/views_work/model_compare_b
 
 
 # Timing of revision B with its metal fill extracted as grounded shapes
 .PHONY: eco-b-fill-timing
 eco-b-fill-timing: eco-b-gds
 	@$(MAKE) --no-print-directory fill_timing_run FILL_TIMING_DEF=$(ECO_B_DIR)/eco_b.def \
-		FILL_TIMING_GDS=$(ECO_B_DIR)/almada_tsdf_b.gds FILL_TIMING_DIR=build/fill_timing/b FILL_TIMING_LABEL=B
+		FILL_TIMING_GDS=$(ECO_B_DIR)/almada_tsdf_b.gds FILL_TIMING_DIR=$(BUILD_DIR)/fill_timing/b FILL_TIMING_LABEL=B
 
 # Picture of revision B's change over revision A's layout, for its run record
 # The rewired spares and cells are highlighted in the first colour and the nets with changed pins in
@@ -130,8 +131,8 @@ eco-b-picture: eco-b
 # Sign-off's [frozen] base_layers compares the databases (the same cells in the same places); this
 # compares the delivered GDS files themselves on every layer below Metal1, fill included.
 .PHONY: base-layers base-layers-bad
-base-layers: gds eco-b-gds
-	$(GDS_PYTHON) scripts/base_layers.py $(FLOW_DIR)/almada_tsdf.gds $(ECO_B_DIR)/almada_tsdf_b.gds
+base-layers: views eco-b-views
+	$(GDS_PYTHON) scripts/base_layers.py $(VIEWS_DIR)/$(VIEW_CELL).gds $(ECO_B_VIEWS)/$(VIEW_CELL).gds --top $(VIEW_CELL)
 
 # Show that the comparison fails on a GDS whose Activ differs by one box
 # The 1 um box stands 2 um inside the die's south-west corner, outside the core, where no Activ is.
@@ -158,5 +159,5 @@ frozen-gds-probe: base-layers-bad
 		signoff/almada_tsdf_b.toml > $(ECO_B_DIR)/frozen_gds_probe.toml
 	@grep -q 'base_layers_bad.gds' $(ECO_B_DIR)/frozen_gds_probe.toml
 	-$(SIGNOFF) run $(ECO_B_DIR)/frozen_gds_probe.toml -D flow=$(FLOW_DIR) -D eco=$(ECO_B_DIR) --only frozen \
-		--out build/signoff_probe/frozen_gds > $(ECO_B_DIR)/frozen_gds_probe.log 2>&1
+		--out $(BUILD_DIR)/signoff_probe/frozen_gds > $(ECO_B_DIR)/frozen_gds_probe.log 2>&1
 	@grep -E '^(PASS|FAIL|ERROR)  frozen|^SIGNOFF' $(ECO_B_DIR)/frozen_gds_probe.log

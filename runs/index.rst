@@ -351,5 +351,5 @@ slow corners. Figures from the router's own estimate are marked "flow", those fr
      - 896,403 / 896,403
      - :doc:`release_1.2`
 
-The cycle match of the restructured RTL against the first release is recorded
-in :doc:`cycle_match`.
+The cycle match of the restructured RTL against the first release, and that of
+the low-power derivative against release 1.2, are recorded in :doc:`cycle_match`.

@@ -31,22 +31,31 @@ check() {
 
 # Read the verdict of a partial sign-off run
 signoff_partial() {
-    local out=$1
-    shift
-    signoff run signoff/almada_tsdf.toml -j "$THREADS" "$@" --out "$out" || return 1
+    local config=$1
+    local out=$2
+    shift 2
+    signoff run "$config" -j "$THREADS" "$@" --out "$out" || return 1
     python3 scripts/verdict.py "$out/report.json" PARTIAL
+}
+
+# Check the derivative's revision B on its patched RTL
+lp_function_b() {
+    make VARIANT=lp eco-b-rtl || return 1
+    signoff_partial signoff/almada_tsdf_lp_b.toml build/lp/signoff_ci_b "$@"
 }
 
 mkdir -p build/ci
 
 check model make model-test
 check unit make unit
-check function signoff_partial build/signoff_ci --only lock,design,bench,coverage,mutants
+check function signoff_partial signoff/almada_tsdf.toml build/signoff_ci --only lock,design,bench,coverage,mutants
+check lp-function signoff_partial signoff/almada_tsdf_lp.toml build/lp/signoff_ci --only lock,design,bench,coverage,mutants
+check lp-function-b lp_function_b --only lock,design,bench,coverage,mutants
 check flow make place
 check placed make check-placed
 check placed-bad make check-placed-bad
 check equivalence make equiv
-check early signoff_partial build/signoff_early --early build/flow/6_place.def
+check early signoff_partial signoff/almada_tsdf.toml build/signoff_early --early build/flow/6_place.def
 check floorplan make check-floorplan
 check floorplan-bad make check-floorplan-bad
 check four-state make fourstate

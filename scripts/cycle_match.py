@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Cycle match of the first RTL release
+# Cycle match against a reference RTL release
 
 import argparse
 import json
@@ -12,18 +12,37 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
-MODELS = [
+CELL_MODELS = [
     KIT / "sg13g2_stdcell" / "verilog" / "sg13g2_udp.v",
     KIT / "sg13g2_stdcell" / "verilog" / "sg13g2_stdcell.v",
-    KIT / "sg13g2_sram" / "verilog" / "RM_IHPSG13_1P_512x64_c2_bm_bist.v",
-    KIT / "sg13g2_sram" / "verilog" / "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
 ]
+SRAM_CORE_MODEL = KIT / "sg13g2_sram" / "verilog" / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+
+
+def models(*designs):
+    # Take the SRAM model of every macro that either design names
+    masters = sorted({name for design in designs for name in design["macros"]})
+    paths = [*CELL_MODELS, *(KIT / "sg13g2_sram" / "verilog" / f"{name}.v" for name in masters), SRAM_CORE_MODEL]
+    for path in paths:
+        if not path.is_file():
+            sys.exit(f"cycle-match: the simulation model {path} is missing")
+    return paths
 
 
 def run(argv, log, cwd=ROOT):
     with open(log, "w") as handle:
         done = subprocess.run([str(part) for part in argv], cwd=cwd, stdout=handle, stderr=subprocess.STDOUT)
     return done.returncode
+
+
+def apply_patch(patch, tree, log):
+    if run(["patch", "-p1", "--batch", "--forward", "-i", (ROOT / patch).resolve()], log, cwd=tree):
+        sys.exit(f"cycle-match: {patch} does not apply in {tree}, see {log}")
+
+
+def flatten(tree, files, folder):
+    for path in files:
+        shutil.copy(tree / path, folder / Path(path).name)
 
 
 def rename_modules(folder, suffix):
@@ -78,7 +97,7 @@ def wrapper(ports, folder):
         if direction == "output":
             lines.append(f"    if ({name} !== first_{name}) begin")
             lines.append("      mismatches = mismatches + 1;")
-            lines.append(f"      $error(\"CYCLE MISMATCH {name} at %0t: current %h, first release %h\", $time, {name}, first_{name});")
+            lines.append(f"      $error(\"CYCLE MISMATCH {name} at %0t: current %h, reference %h\", $time, {name}, first_{name});")
             lines.append("    end")
     lines.append("  end")
     lines.append("  final $display(\"CYCLE MATCH compared %0d cycles, %0d mismatches\", compared, mismatches);")
@@ -90,10 +109,13 @@ def wrapper(ports, folder):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--first", required=True, help="commit of the first RTL release")
+    parser.add_argument("--first", required=True, help="commit of the reference RTL release")
+    parser.add_argument("--design", default="design.json", help="design description of the current RTL")
     parser.add_argument("--out", default="build/cycle_match")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--patch", help="patch applied to the current RTL's copy only, with paths as in the repository")
+    parser.add_argument("--revision-b", metavar="PATCH",
+                        help="revision B patch, applied to both copies, with the bench told to expect revision B")
     args = parser.parse_args()
 
     out = (ROOT / args.out).resolve()
@@ -102,29 +124,50 @@ def main():
     current = out / "current"
     first.mkdir(parents=True)
     current.mkdir(parents=True)
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / args.design).read_text())
 
-    # extract the first release
-    print(f"cycle-match: extracting rtl/ at {args.first}", flush=True)
-    archive = subprocess.run(["git", "archive", args.first, "rtl"], cwd=ROOT, capture_output=True, check=True).stdout
-    subprocess.run(["tar", "-x", "-C", first, "--strip-components=1"], input=archive, check=True)
+    # extract the reference release
+    # Its own design description names its files and macros, which may differ from the current ones.
+    print(f"cycle-match: extracting the RTL of {args.first}", flush=True)
+    first_design = json.loads(subprocess.run(["git", "show", f"{args.first}:design.json"], cwd=ROOT,
+                                             capture_output=True, check=True).stdout)
+    first_tree = out / "first_tree"
+    first_tree.mkdir()
+    archive = subprocess.run(["git", "archive", args.first, *first_design["files"]], cwd=ROOT,
+                             capture_output=True, check=True).stdout
+    subprocess.run(["tar", "-x", "-C", first_tree], input=archive, check=True)
+
+    # copy the current RTL
+    # Both copies are laid out as the repository, so that patches with repository paths apply, and
+    # are then flattened.
+    print(f"cycle-match: copying the RTL of {args.design}", flush=True)
+    tree = out / "current_tree"
     for path in design["files"]:
-        shutil.copy(ROOT / path, current / Path(path).name)
+        (tree / path).parent.mkdir(parents=True, exist_ok=True)
+        shutil.copy(ROOT / path, tree / path)
+
+    # patch both copies to revision B
+    # The bench's revision B settings come from the same description that revision B's sign-off reads.
+    bench = design["bench"]
+    if args.revision_b:
+        print(f"cycle-match: applying {args.revision_b} to both copies", flush=True)
+        apply_patch(args.revision_b, first_tree, out / "revision_b_first.log")
+        apply_patch(args.revision_b, tree, out / "revision_b_current.log")
+        if run(["python3", "eco/design_b.py", tree, out / "design_b.json", "--design", args.design],
+               out / "design_b.log"):
+            sys.exit(f"cycle-match: the revision B description was not written, see {out / 'design_b.log'}")
+        bench = json.loads((out / "design_b.json").read_text())["bench"]
+        if not bench.get("defines"):
+            sys.exit("cycle-match: the revision B description gives the bench no defines")
+        print(f"cycle-match: the bench is built with {', '.join(bench['defines'])}", flush=True)
 
     # patch the current copy
-    # The patch names files by their repository paths, so it is applied in a tree laid out as the
-    # repository and the patched files are copied over the flat current copy.
     if args.patch:
-        patch = (ROOT / args.patch).resolve()
         print(f"cycle-match: applying {args.patch} to the current copy", flush=True)
-        tree = out / "patched"
-        for path in design["files"]:
-            (tree / path).parent.mkdir(parents=True, exist_ok=True)
-            shutil.copy(ROOT / path, tree / path)
-        if run(["patch", "-p1", "--batch", "--forward", "-i", patch], out / "patch.log", cwd=tree):
-            sys.exit(f"cycle-match: the patch does not apply, see {out / 'patch.log'}")
-        for path in design["files"]:
-            shutil.copy(tree / path, current / Path(path).name)
+        apply_patch(args.patch, tree, out / "patch.log")
+
+    flatten(first_tree, first_design["files"], first)
+    flatten(tree, design["files"], current)
 
     # rename both copies apart
     first_files = rename_modules(first, "_first")
@@ -133,12 +176,13 @@ def main():
     lockstep = wrapper(ports, out)
 
     # build the bench around both
-    bench = design["bench"]
     obj = out / "obj"
     argv = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT",
             "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-DFUNCTIONAL", "-DUNIT_DELAY=", "-j", str(args.jobs),
+            *(f"-D{name}" for name in bench.get("defines", [])),
             "--timescale", bench.get("timescale", "1ns/1ps"), "--top-module", bench["top"], "--Mdir", obj,
-            "-o", "bench", *MODELS, *current_files, *first_files, lockstep, *(ROOT / path for path in bench["files"])]
+            "-o", "bench", *models(design, first_design), *current_files, *first_files, lockstep,
+            *(ROOT / path for path in bench["files"])]
     print("cycle-match: building the lockstep bench", flush=True)
     if run(argv, out / "build.log"):
         sys.exit(f"cycle-match: the lockstep bench does not build, see {out / 'build.log'}")

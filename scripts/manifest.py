@@ -7,13 +7,14 @@ import subprocess
 import sys
 
 # Files of each revision's hand-off, by kind
-VIEWS = ["almada_tsdf.gds", "almada_tsdf.lef", "almada_tsdf.v", "almada_tsdf.sdc", "almada_tsdf_shift.sdc",
-         "almada_tsdf_slow.lib", "almada_tsdf_typ.lib", "almada_tsdf_fast.lib",
-         "almada_tsdf_slow.spef", "almada_tsdf_typ.spef", "almada_tsdf_fast.spef"]
+VIEWS = ["{cell}.gds", "{cell}.lef", "{cell}.v", "{cell}.sdc", "{cell}_shift.sdc",
+         "{cell}_slow.lib", "{cell}_typ.lib", "{cell}_fast.lib",
+         "{cell}_slow.spef", "{cell}_typ.spef", "{cell}_fast.spef"]
 
 parser = argparse.ArgumentParser(description="Write the manifest of the hand-off files")
 parser.add_argument("--revision", nargs=3, action="append", metavar=("NAME", "VIEWS", "DEF"), required=True,
                     help="revision name, its views folder and its routed DEF")
+parser.add_argument("--cell", default="almada_tsdf", help="cell name of the views")
 parser.add_argument("--output", required=True)
 parser.add_argument("--compare", metavar="MANIFEST",
                     help="committed manifest of a release, which every file must equal in size and SHA-256")
@@ -22,7 +23,7 @@ arguments = parser.parse_args()
 # Hash each file
 rows = []
 for name, views, def_file in arguments.revision:
-    files = [os.path.join(views, view) for view in VIEWS] + [def_file]
+    files = [os.path.join(views, view.format(cell=arguments.cell)) for view in VIEWS] + [def_file]
     for path in files:
         if not os.path.isfile(path):
             sys.exit(f"manifest: {path} is missing")

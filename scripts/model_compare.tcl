@@ -29,14 +29,14 @@ if {$side eq "flat"} {
     foreach lib $libs {
         read_liberty $lib
     }
-    read_verilog $views_dir/$top.v
-    link_design $top
-    read_spef $views_dir/${top}_$corner.spef
+    read_verilog $views_dir/$view_cell.v
+    link_design $view_cell
+    read_spef $views_dir/${view_cell}_$corner.spef
 
 # Load the timing model alone under a wrapper with the block's ports
 } elseif {$side eq "model"} {
-    read_liberty $views_dir/${top}_$corner.lib
-    set stream [open $views_dir/$top.v]
+    read_liberty $views_dir/${view_cell}_$corner.lib
+    set stream [open $views_dir/$view_cell.v]
     set text [read $stream]
     close $stream
     set names {}
@@ -46,17 +46,17 @@ if {$side eq "flat"} {
         lappend lines "  $direction $range$name;"
     }
     if {[llength $names] == 0} {
-        error "model_compare: no ports in $views_dir/$top.v"
+        error "model_compare: no ports in $views_dir/$view_cell.v"
     }
-    set wrapper $out_dir/${top}_wrapper_$corner.v
+    set wrapper $out_dir/${view_cell}_wrapper_$corner.v
     set stream [open $wrapper w]
-    puts $stream "module ${top}_wrapper ([join $names {, }]);"
+    puts $stream "module ${view_cell}_wrapper ([join $names {, }]);"
     puts $stream [join $lines \n]
-    puts $stream "  $top u_block ([join [lmap name $names {string cat .$name ($name)}] {, }]);"
+    puts $stream "  $view_cell u_block ([join [lmap name $names {string cat .$name ($name)}] {, }]);"
     puts $stream "endmodule"
     close $stream
     read_verilog $wrapper
-    link_design ${top}_wrapper
+    link_design ${view_cell}_wrapper
     puts "model_compare: wrapper of [llength $names] ports in $wrapper"
 } else {
     error "model_compare: unknown side $side, expected flat or model"

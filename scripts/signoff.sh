@@ -6,24 +6,32 @@ cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-8}
 SIGNOFF_JOBS=${SIGNOFF_JOBS:-7}
+
+# Choose the design: release 1.2's, or the low-power derivative with VARIANT=lp
+VARIANT=${VARIANT:-}
+case "$VARIANT" in
+    "") build=build; name=almada_tsdf; cell=almada_tsdf ;;
+    lp) build=build/lp; name=almada_tsdf_lp; cell=almada_tsdf_lp ;;
+    *) echo "signoff: VARIANT is '$VARIANT', and must be empty or lp"; exit 2 ;;
+esac
 passed=0
 failed=0
 failures=()
 
 # Run one step and count it
 step() {
-    local name=$1
+    local step_name=$1
+    local log=$build/signoff_all/$1.log
     shift
-    local log=build/signoff_all/$name.log
     local start=$SECONDS
-    echo "signoff: $name: running"
+    echo "signoff: $step_name: running"
     if "$@" > "$log" 2>&1; then
         passed=$((passed + 1))
-        echo "signoff: $name: passed in $((SECONDS - start)) s"
+        echo "signoff: $step_name: passed in $((SECONDS - start)) s"
     else
         failed=$((failed + 1))
-        failures+=("$name")
-        echo "signoff: $name: FAILED in $((SECONDS - start)) s, last lines of $log:"
+        failures+=("$step_name")
+        echo "signoff: $step_name: FAILED in $((SECONDS - start)) s, last lines of $log:"
         tail -n 25 "$log" | sed 's/^/    /'
     fi
 }
@@ -40,15 +48,15 @@ signoff_pass() {
 
 # Run both revisions' sign-off side by side, each on half the cores
 signoff_both() {
-    signoff_pass signoff/almada_tsdf.toml build/signoff/almada_tsdf > build/signoff_all/signoff-a.log 2>&1 &
+    signoff_pass signoff/$name.toml $build/signoff/$name > $build/signoff_all/signoff-a.log 2>&1 &
     local revision_a=$!
-    signoff_pass signoff/almada_tsdf_b.toml build/signoff/almada_tsdf_b > build/signoff_all/signoff-b.log 2>&1 &
+    signoff_pass signoff/${name}_b.toml $build/signoff/${name}_b > $build/signoff_all/signoff-b.log 2>&1 &
     local revision_b=$!
     wait $revision_a
     local status_a=$?
     wait $revision_b
     local status_b=$?
-    grep -h '^SIGNOFF' build/signoff_all/signoff-a.log build/signoff_all/signoff-b.log
+    grep -h '^SIGNOFF' $build/signoff_all/signoff-a.log $build/signoff_all/signoff-b.log
     [ $status_a -eq 0 ] && [ $status_b -eq 0 ]
 }
 
@@ -59,14 +67,14 @@ deck_pids=()
 deck_start() {
     local revision
     for revision in a b; do
-        local config=signoff/almada_tsdf_deck.toml
-        [ "$revision" = b ] && config=signoff/almada_tsdf_b_deck.toml
+        local config=signoff/${name}_deck.toml
+        [ "$revision" = b ] && config=signoff/${name}_b_deck.toml
         (
-            signoff run "$config" --only drc --out "build/signoff_deck/$revision"
-            python3 scripts/deck_verdict.py "build/signoff_deck/$revision/report.json" rule/TM2.c
-        ) > "build/signoff_all/deck-$revision.log" 2>&1 &
+            signoff run "$config" --only drc --out "$build/signoff_deck/$revision"
+            python3 scripts/deck_verdict.py "$build/signoff_deck/$revision/report.json" rule/TM2.c
+        ) > "$build/signoff_all/deck-$revision.log" 2>&1 &
         deck_pids+=($!)
-        echo "signoff: deck-$revision: started, log in build/signoff_all/deck-$revision.log"
+        echo "signoff: deck-$revision: started, log in $build/signoff_all/deck-$revision.log"
     done
 }
 deck_wait() {
@@ -74,7 +82,7 @@ deck_wait() {
     for pid in "${deck_pids[@]}"; do
         wait "$pid" || status=1
     done
-    grep -h '^SIGNOFF\|^deck_verdict: \(PASS\|FAIL\)' build/signoff_all/deck-a.log build/signoff_all/deck-b.log
+    grep -h '^SIGNOFF\|^deck_verdict: \(PASS\|FAIL\)' $build/signoff_all/deck-a.log $build/signoff_all/deck-b.log
     [ ${#deck_pids[@]} -eq 2 ] && [ $status -eq 0 ]
 }
 
@@ -85,12 +93,12 @@ antenna_pids=()
 antenna_start() {
     local revision gds
     for revision in a b; do
-        gds=build/flow/almada_tsdf.gds
-        [ "$revision" = b ] && gds=build/flow_eco_b/almada_tsdf_b.gds
-        bash scripts/antenna_strict.sh "$gds" almada_tsdf "build/antenna/$revision" \
-            > "build/signoff_all/antenna-$revision.log" 2>&1 &
+        gds=$build/views/$cell.gds
+        [ "$revision" = b ] && gds=$build/views_b/$cell.gds
+        bash scripts/antenna_strict.sh "$gds" "$cell" "$build/antenna/$revision" \
+            > "$build/signoff_all/antenna-$revision.log" 2>&1 &
         antenna_pids+=($!)
-        echo "signoff: antenna-$revision: started, log in build/signoff_all/antenna-$revision.log"
+        echo "signoff: antenna-$revision: started, log in $build/signoff_all/antenna-$revision.log"
     done
 }
 antenna_wait() {
@@ -98,16 +106,16 @@ antenna_wait() {
     for pid in "${antenna_pids[@]}"; do
         wait "$pid" || status=1
     done
-    grep -h '^antenna_strict: \(PASS\|FAIL\)' build/signoff_all/antenna-a.log build/signoff_all/antenna-b.log
+    grep -h '^antenna_strict: \(PASS\|FAIL\)' $build/signoff_all/antenna-a.log $build/signoff_all/antenna-b.log
     [ ${#antenna_pids[@]} -eq 2 ] && [ $status -eq 0 ]
 }
 
-mkdir -p build/signoff_all build/signoff_deck
+mkdir -p $build/signoff_all $build/signoff_deck
 
 # Build revision A to GDS and its hand-off views, and revision B by ECO
-step flow make gds views THREADS="$THREADS"
-step eco-b make eco-b-gds eco-b-views eco-b-equiv eco-b-synth eco-b-test eco-b-count eco-b-count-bad THREADS="$THREADS"
-step base-layers make base-layers base-layers-bad THREADS="$THREADS"
+step flow make gds views THREADS="$THREADS" VARIANT="$VARIANT"
+step eco-b make eco-b-gds eco-b-views eco-b-equiv eco-b-synth eco-b-test eco-b-count eco-b-count-bad THREADS="$THREADS" VARIANT="$VARIANT"
+step base-layers make base-layers base-layers-bad THREADS="$THREADS" VARIANT="$VARIANT"
 
 # Sign off both revisions, then start the whole deck on both delivered GDS files
 # The deck runs go beside the project's own checks, not beside the sign-off runs: two whole runs
@@ -117,37 +125,37 @@ deck_start
 antenna_start
 
 # Time both revisions with the fill that their GDS carries, and show the check failing on a miss
-step fill-timing make fill-timing eco-b-fill-timing fill-timing-bad THREADS="$THREADS"
+step fill-timing make fill-timing eco-b-fill-timing fill-timing-bad THREADS="$THREADS" VARIANT="$VARIANT"
 
 # Run the project's own checks
-step clock-report make clock-report THREADS="$THREADS" CLOCK_SPEF_DIR=build/signoff/almada_tsdf/parasitics
-step scan-shift make scan-shift THREADS="$THREADS"
-step four-state make fourstate
-step floorplan make check-floorplan THREADS="$THREADS"
-step cycle-match make cycle-match THREADS="$THREADS"
+step clock-report make clock-report THREADS="$THREADS" VARIANT="$VARIANT" CLOCK_SPEF_DIR=$build/signoff/$name/parasitics
+step scan-shift make scan-shift THREADS="$THREADS" VARIANT="$VARIANT"
+step four-state make fourstate VARIANT="$VARIANT"
+step floorplan make check-floorplan THREADS="$THREADS" VARIANT="$VARIANT"
+step cycle-match make cycle-match THREADS="$THREADS" VARIANT="$VARIANT"
 
 # Check the hand-off views and the timing models of both revisions
-step views-bad make check-views-bad eco-b-check-views-bad THREADS="$THREADS"
-step model-compare make model-compare eco-b-model-compare THREADS="$THREADS"
+step views-bad make check-views-bad eco-b-check-views-bad THREADS="$THREADS" VARIANT="$VARIANT"
+step model-compare make model-compare eco-b-model-compare THREADS="$THREADS" VARIANT="$VARIANT"
 
 # Compare the flow's extraction with sign-off's on both layouts
-step correlation-a make correlation THREADS="$THREADS" CORRELATION_DIR=build/correlation/a
-step correlation-b make correlation THREADS="$THREADS" CORRELATION_DB=build/flow_eco_b/eco_b.odb \
-    CORRELATION_SPEF_DIR=build/signoff/almada_tsdf_b/parasitics CORRELATION_DIR=build/correlation/b
+step correlation-a make correlation THREADS="$THREADS" VARIANT="$VARIANT" CORRELATION_DIR=$build/correlation/a CORRELATION_SPEF_DIR=$build/signoff/$name/parasitics
+step correlation-b make correlation THREADS="$THREADS" VARIANT="$VARIANT" CORRELATION_DB=$build/flow_eco_b/eco_b.odb \
+    CORRELATION_SPEF_DIR=$build/signoff/${name}_b/parasitics CORRELATION_DIR=$build/correlation/b
 
 # Measure the layer density of both filled layouts
-step density make density eco-b-density density-bad THREADS="$THREADS"
+step density make density eco-b-density density-bad THREADS="$THREADS" VARIANT="$VARIANT"
 
 # List the hand-off files and compare them with the committed manifest of the release
-step manifest make manifest-compare manifest-compare-bad
+step manifest make manifest-compare manifest-compare-bad VARIANT="$VARIANT"
 
 # The whole deck on both revisions
 step deck deck_wait
-step deck-bad make deck-verdict-bad
+step deck-bad make deck-verdict-bad VARIANT="$VARIANT"
 
 # The strict antenna check on both revisions, and on a long strip, where it must fail
 step antenna antenna_wait
-step antenna-bad make antenna-strict-bad
+step antenna-bad make antenna-strict-bad VARIANT="$VARIANT"
 
 if [ ${#failures[@]} -gt 0 ]; then
     echo "signoff: failed: ${failures[*]}"

@@ -10,12 +10,16 @@ BUILD_DIR = build
 SRAM_MASTER = RM_IHPSG13_1P_512x64_c2_bm_bist
 VIEW_CELL = almada_tsdf
 SIGNOFF_NAME = almada_tsdf
+DESIGN_MANIFEST = runs/manifest_1.2.tsv
+DOC_PICTURE = doc/layout.png
 else ifeq ($(VARIANT),lp)
 DESIGN_JSON = design_lp.json
 BUILD_DIR = build/lp
 SRAM_MASTER = RM_IHPSG13_1P_256x48_c2_bm_bist
 VIEW_CELL = almada_tsdf_lp
 SIGNOFF_NAME = almada_tsdf_lp
+DESIGN_MANIFEST = runs/manifest_1.3.tsv
+DOC_PICTURE = doc/layout_lp.png
 else
 $(error VARIANT is "$(VARIANT)", and must be empty or lp)
 endif

@@ -139,3 +139,72 @@ their number in the runs table.
        clocks, and the integration notes state the skew that the chip must
        keep.
      - sign-off timing in ``func``, paths between the clocks (runs 5 and 6)
+
+Low-power derivative
+--------------------
+
+The plan of the low-power derivative (two 256x48 SRAMs for each bank) was reviewed
+once, by reading the plan, the memory wrapper, the lane and the brick engine, the
+records of release 1.2 and the macros' Liberty and LEF files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A parameter with a generate block that chooses the memory adds a scope to
+       release 1.2's instance names (``memory.genblk1.memory``), so its netlist,
+       DEF and SPEF no longer equal its manifest and its macro-pin pattern
+       matches nothing.
+     - high
+     - The derivative's design file lists a wrapper file of its own
+       (``rtl_lp/voxel_sram.v``) with the same module name and ports, and
+       every file of release 1.2 stays as it is.
+     - release 1.2's hand-off files rebuilt with the derivative's scripts equal
+       ``runs/manifest_1.2.tsv`` (24 of 24 files, and in the release run of
+       1.3)
+   * - D2
+     - Twenty 256x48 macros in release 1.2's two columns of stacked pairs leave
+       56.7 um lane channels, below the macro script's 60 um, with 26,700 um2 of
+       rows for a lane that needs about 67,800. Pairs side by side leave no
+       spine, and three columns part it.
+     - high
+     - The plan derives four stacked pairs in each side column and two in a
+       middle column under the spine, with 137.8 um channels (plan,
+       *Floorplan of the low-power derivative*).
+     - run 35: first placement's congestion map, worst paths and picture
+       against the derivation (:doc:`/runs/first_placement_lp`)
+   * - D3
+     - A fresh clone in another folder has no locked files beside it, so its
+       ``lock`` check judges nothing, and a release run there cannot show that
+       the locked testbench ran unchanged.
+     - medium
+     - The claim rests on CI's function check, which runs ``lock`` on both of
+       the derivative's configurations, and on the ``--record`` runs in the
+       working tree.
+     - CI (``lp-function``, ``lp-function-b``), ``--record`` runs of run 38
+       (``lock`` passes on the five locked files)
+   * - D4
+     - Both designs' LEF macro, Liberty cell, GDS top cell and netlist module
+       are ``almada_tsdf``, so a chip flow that reads one design's LEF with the
+       other's GDS reports no error.
+     - medium
+     - The derivative's views carry ``almada_tsdf_lp``. Sign-off's LVS finds
+       the GDS's cell by the RTL top's name, which the locked testbench fixes,
+       so it judges the layout under ``almada_tsdf``, and the views check
+       proves the delivered GDS equal to it but for the top cell's name.
+     - run 36 (LVS on a renamed GDS fails: no cell ``almada_tsdf``), views
+       check of both revisions; open as a ``tool:`` row in
+       ``signoff/pending``
+   * - D5
+     - The power split cited for release 1.2 came from release 1.0's run 21,
+       and release 1.2 recorded only totals.
+     - low
+     - Release 1.2's revision A is measured again in a run of release 1.3.
+     - run 34 (sign-off's power on the rebuilt release 1.2 revision A); the
+       integration notes' power table names a run for each figure

@@ -135,7 +135,9 @@ report_worst_slack -min -digits 3
 
 # Repair slew, capacitance and fanout, then setup at the slow corner
 repair_design
+setup_repair_cells
 repair_timing -setup -setup_margin $setup_margin
+hold_repair_cells
 detailed_placement
 
 # Repair hold at both corners, shift paths included
@@ -143,7 +145,9 @@ detailed_placement
 # same pass as the functional paths. Sign-off times shift mode with its own case analysis.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
+set held [hold_change_cone]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
+release_change_cone $held
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 optimize_mirroring
@@ -171,7 +175,9 @@ unset_path_exceptions -hold -from [get_ports [reset_ports]]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -min -digits 3
+set held [hold_change_cone]
 repair_timing -hold -hold_margin $hold_margin
+release_change_cone $held
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -164,23 +164,23 @@ check_views_bad_run:
 		bad=$(VIEWS_BAD_DIR)/$$kind; \
 		cp -al $(VIEWS_DIR) $$bad; \
 		case $$kind in \
-		missing) file=almada_tsdf_fast.lib; rm $$bad/$$file ;; \
-		netlist) file=almada_tsdf.v; rm $$bad/$$file; \
+		missing) file=$(VIEW_CELL)_fast.lib; rm $$bad/$$file ;; \
+		netlist) file=$(VIEW_CELL).v; rm $$bad/$$file; \
 			sed '/^ *output pt0_ready;/d' $(VIEWS_DIR)/$$file > $$bad/$$file ;; \
-		lef) file=almada_tsdf.lef; rm $$bad/$$file; \
+		lef) file=$(VIEW_CELL).lef; rm $$bad/$$file; \
 			sed '/^ *PIN pt0_valid$$/,/^ *END pt0_valid$$/d' $(VIEWS_DIR)/$$file > $$bad/$$file ;; \
-		liberty) file=almada_tsdf_typ.lib; rm $$bad/$$file; \
+		liberty) file=$(VIEW_CELL)_typ.lib; rm $$bad/$$file; \
 			sed 's/nom_voltage : [0-9.]*/nom_voltage : 0.90/' $(VIEWS_DIR)/$$file > $$bad/$$file ;; \
-		spef) file=almada_tsdf_slow.spef; rm $$bad/$$file; \
+		spef) file=$(VIEW_CELL)_slow.spef; rm $$bad/$$file; \
 			sed '0,/^\*DESIGN /s/^\*DESIGN .*/*DESIGN "other_block"/' $(VIEWS_DIR)/$$file > $$bad/$$file ;; \
-		sdc) file=almada_tsdf.sdc; rm $$bad/$$file; \
+		sdc) file=$(VIEW_CELL).sdc; rm $$bad/$$file; \
 			sed '/clk_reg/d' $(VIEWS_DIR)/$$file > $$bad/$$file ;; \
-		shift-sdc) file=almada_tsdf_shift.sdc; rm $$bad/$$file; \
-			cp $(VIEWS_DIR)/almada_tsdf.sdc $$bad/$$file ;; \
-		gds) file=almada_tsdf.gds; rm $$bad/$$file; \
+		shift-sdc) file=$(VIEW_CELL)_shift.sdc; rm $$bad/$$file; \
+			cp $(VIEWS_DIR)/$(VIEW_CELL).sdc $$bad/$$file ;; \
+		gds) file=$(VIEW_CELL).gds; rm $$bad/$$file; \
 			LC_ALL=C sed 's/almada_tsdf/other_block/g' $(VIEWS_DIR)/$$file > $$bad/$$file ;; \
 		esac; \
-		if python3 scripts/check_views.py --views $$bad --def $(VIEWS_DEF) > $$bad.log 2>&1; then \
+		if python3 scripts/check_views.py $(CHECK_VIEWS_CELL) --views $$bad --def $(VIEWS_DEF) > $$bad.log 2>&1; then \
 			echo "check-views-bad: $$kind: the check passed a bad $$file"; failed=1; \
 		elif ! grep -q "^check_views: $$file FAIL" $$bad.log; then \
 			echo "check-views-bad: $$kind: the check failed, but not on $$file (log in $$bad.log)"; failed=1; \
@@ -207,7 +207,7 @@ final-picture: route
 
 # Small picture of the routed layout for the README
 doc-picture: route
-	$(FLOW_ENV) PICTURE_DEF=$(FLOW_DIR)/$(FINAL_STAGE).def PICTURE_PNG=doc/layout.png PICTURE_WIDTH=1800 PICTURE_WIRES=0 $(IMAGE) flow/picture.tcl > $(FLOW_DIR)/doc_picture.log 2>&1
+	$(FLOW_ENV) PICTURE_DEF=$(FLOW_DIR)/$(FINAL_STAGE).def PICTURE_PNG=$(DOC_PICTURE) PICTURE_WIDTH=1800 PICTURE_WIRES=0 $(IMAGE) flow/picture.tcl > $(FLOW_DIR)/doc_picture.log 2>&1
 
 # Picture of the placed layout
 picture: place
@@ -227,7 +227,7 @@ check-floorplan-bad:
 
 # Early sign-off on the placed layout
 early: place
-	$(SIGNOFF) run signoff/almada_tsdf.toml --early $(FLOW_DIR)/6_place.def --out $(BUILD_DIR)/signoff_early
+	$(SIGNOFF) run signoff/$(SIGNOFF_NAME).toml --early $(FLOW_DIR)/6_place.def --out $(BUILD_DIR)/signoff_early
 
 FORCE:
 
@@ -255,7 +255,7 @@ model_compare_run:
 # Flow extraction against sign-off's on one routed layout
 # CORRELATION_SPEF_DIR is the parasitics folder of a sign-off run of that layout.
 CORRELATION_DB ?= $(FLOW_DIR)/$(FINAL_STAGE).odb
-CORRELATION_SPEF_DIR ?= $(BUILD_DIR)/signoff/almada_tsdf/parasitics
+CORRELATION_SPEF_DIR ?= $(BUILD_DIR)/signoff/$(SIGNOFF_NAME)/parasitics
 CORRELATION_DIR ?= $(BUILD_DIR)/correlation/a
 correlation:
 	$(FLOW_ENV) FLOW_THREADS=2 PNR='$(PNR)' scripts/correlation.sh $(CORRELATION_DB) $(CORRELATION_SPEF_DIR) $(CORRELATION_DIR)
@@ -263,8 +263,8 @@ correlation:
 # Manifest of both revisions' hand-off files
 # make manifest-compare compares it with the committed manifest of the release, RELEASE_MANIFEST.
 MANIFEST ?= $(BUILD_DIR)/manifest.tsv
-RELEASE_MANIFEST ?= runs/manifest_1.2.tsv
-MANIFEST_ARGS = --revision A $(VIEWS_DIR) $(FLOW_DIR)/$(FINAL_STAGE).def --revision B $(ECO_B_VIEWS) $(ECO_B_DIR)/eco_b.def
+RELEASE_MANIFEST ?= $(DESIGN_MANIFEST)
+MANIFEST_ARGS = --cell $(VIEW_CELL) --revision A $(VIEWS_DIR) $(FLOW_DIR)/$(FINAL_STAGE).def --revision B $(ECO_B_VIEWS) $(ECO_B_DIR)/eco_b.def
 .PHONY: manifest-compare manifest-compare-bad
 manifest:
 	python3 scripts/manifest.py $(MANIFEST_ARGS) --output $(MANIFEST)
@@ -275,12 +275,12 @@ manifest-compare:
 # Show that the comparison fails on a manifest in which one checksum differs
 manifest-compare-bad:
 	@mkdir -p $(BUILD_DIR)/manifest_bad
-	@awk -F '\t' 'BEGIN { OFS = "\t" } $$2 == "almada_tsdf.gds" && !done { $$4 = (substr($$4, 1, 1) == "0" ? "1" : "0") substr($$4, 2); done = 1 } { print }' \
+	@awk -F '\t' 'BEGIN { OFS = "\t" } $$2 == "$(VIEW_CELL).gds" && !done { $$4 = (substr($$4, 1, 1) == "0" ? "1" : "0") substr($$4, 2); done = 1 } { print }' \
 		$(RELEASE_MANIFEST) > $(BUILD_DIR)/manifest_bad/manifest.tsv
 	@if python3 scripts/manifest.py $(MANIFEST_ARGS) --output $(BUILD_DIR)/manifest_bad/built.tsv \
 		--compare $(BUILD_DIR)/manifest_bad/manifest.tsv > $(BUILD_DIR)/manifest_bad/compare.log 2>&1; then \
 		echo "manifest-compare-bad: the comparison passed a changed checksum"; exit 1; \
-	elif grep -q '^manifest: revision A almada_tsdf.gds differs' $(BUILD_DIR)/manifest_bad/compare.log; then \
+	elif grep -q ^manifest: revision A $(VIEW_CELL).gds differs' $(BUILD_DIR)/manifest_bad/compare.log; then \
 		echo "manifest-compare-bad: the comparison failed on the changed GDS checksum, as it must"; \
 	else \
 		echo "manifest-compare-bad: the comparison failed, but not on the changed checksum"; exit 1; \

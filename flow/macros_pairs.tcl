@@ -84,7 +84,7 @@ foreach x [list $west_x $east_x] {
 }
 
 # Remove the rows under the macros
-cut_rows -halo_width_x $macro_halo_sides -halo_width_y $macro_halo_pins
+cut_rows -halo_width_x $macro_halo_sides_pairs -halo_width_y $macro_halo_pins
 
 # Block placement round each macro
 # The halo is wider on the back and sides than on the pin edge.
@@ -95,8 +95,8 @@ proc block_box {x0 y0 x1 y1} {
 }
 foreach inst $macros {
     set box [$inst getBBox]
-    set x0 [expr {double([$box xMin]) / $dbu - $macro_halo_sides}]
-    set x1 [expr {double([$box xMax]) / $dbu + $macro_halo_sides}]
+    set x0 [expr {double([$box xMin]) / $dbu - $macro_halo_sides_pairs}]
+    set x1 [expr {double([$box xMax]) / $dbu + $macro_halo_sides_pairs}]
     set y0 [expr {double([$box yMin]) / $dbu}]
     set y1 [expr {double([$box yMax]) / $dbu}]
     if {[$inst getOrient] eq "R0"} {
@@ -116,8 +116,8 @@ foreach first $pair_boxes {
         lassign $first x0 bottom0 top0
         lassign $second x1 bottom1 top1
         if {$x0 == $x1 && $bottom0 > $top1 && $bottom0 - $top1 < 2 * $macro_pair_gap} {
-            block_box [expr {max($x0 - $macro_halo_sides, $core_x0)}] $top1 \
-                [expr {min($x0 + $macro_width + $macro_halo_sides, $core_x1)}] $bottom0
+            block_box [expr {max($x0 - $macro_halo_sides_pairs, $core_x0)}] $top1 \
+                [expr {min($x0 + $macro_width + $macro_halo_sides_pairs, $core_x1)}] $bottom0
         }
     }
 }

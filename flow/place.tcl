@@ -13,6 +13,8 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
 source flow/spares.tcl
 
 # Place globally
+# Timing-driven placement buffers on its own, so the derivative keeps delay cells out from here on.
+setup_repair_cells
 global_placement -timing_driven -routability_driven -density $place_density
 place_spares
 estimate_parasitics -placement

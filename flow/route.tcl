@@ -54,9 +54,13 @@ report_worst_slack -min -digits 3
 # placement estimates, the routed wire to one of them came out 0.008 ns over, so slew is repaired
 # again here with a margin.
 repair_design -slew_margin $route_slew_margin
+setup_repair_cells
 repair_timing -setup -setup_margin $setup_margin
+hold_repair_cells
 unset_case_analysis [get_ports scan_en]
+set held [hold_change_cone]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+release_change_cone $held
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 

@@ -60,6 +60,17 @@ set macro_halo_sides 10.0
 set macros_per_bank [expr {$sram_master eq "RM_IHPSG13_1P_256x48_c2_bm_bist" ? 2 : 1}]
 set macro_side_banks 4
 
+# Revision B's paths in the low-power derivative
+# Hold repair before the trial keeps off the nets of revision B's cone, so that it pads the short
+# paths on their own branches, and setup repair takes no delay cell for a buffer. Revision B's
+# paths then carry none of revision A's delay cells.
+set pad_off_change_cone [expr {$macros_per_bank == 2}]
+
+# The middle column's macros stand in the spine, where the lane buses turn into their channels. A
+# side halo of 10 um let cells close on the macros' corners and left a track of overflow in the
+# corner's gcell, so the derivative's macros keep 20 um clear at their sides.
+set macro_halo_sides_pairs 20.0
+
 # Pins
 set north_pin_layer Metal4
 set north_pin_pitch 2.4
@@ -320,4 +331,38 @@ proc mean_value {values} {
         return 0.0
     }
     return [expr {[tcl::mathop::+ {*}[dict values $values]] / [dict size $values]}]
+}
+
+# Hold the nets of revision B's cone and their drivers while hold is repaired
+# Returns what was held, for release_change_cone; nothing unless pad_off_change_cone is set.
+proc hold_change_cone {} {
+    if {!$::pad_off_change_cone} {
+        return {}
+    }
+    source flow/eco_b_rewire.tcl
+    set ::block [ord::get_db_block]
+    find_lanes
+    set cone [change_cone]
+    set held [hold_cone $cone]
+    puts "hold_change_cone: [dict size $cone] nets of revision B's cone held during hold repair"
+    return $held
+}
+
+proc release_change_cone {held} {
+    foreach object $held {
+        $object setDoNotTouch 0
+    }
+}
+
+# Keep delay cells out of setup repair in the derivative
+proc setup_repair_cells {} {
+    if {$::pad_off_change_cone} {
+        set_dont_use {sg13g2_dlygate*}
+    }
+}
+
+proc hold_repair_cells {} {
+    if {$::pad_off_change_cone} {
+        unset_dont_use {sg13g2_dlygate*}
+    }
 }

@@ -24,8 +24,13 @@ eco-b-synth: eco-b-rtl
 	@grep "^logic cells" $(ECO_B_DIR)/synth/synth.log
 
 # Run the lane unit test on the patched RTL with the revision B expectations
+# The derivative's lane takes its own memory wrapper and SRAM model.
+UNIT_LANE_SED = -e 's|^rtl/|$(ECO_B_RTL)/rtl/|' -e 's|RM_IHPSG13_1P_512x64_c2_bm_bist\.v|$(SRAM_MASTER).v|'
+ifeq ($(VARIANT),lp)
+UNIT_LANE_SED += -e 's|/rtl/voxel_sram\.v|/rtl_lp/voxel_sram.v|'
+endif
 eco-b-test: eco-b-rtl
-	@{ echo '+define+REVISION_B'; sed 's|^rtl/|$(ECO_B_RTL)/rtl/|' tests/unit/update_lane.f; } > $(ECO_B_DIR)/update_lane_b.f
+	@{ echo '+define+REVISION_B'; sed $(UNIT_LANE_SED) tests/unit/update_lane.f; } > $(ECO_B_DIR)/update_lane_b.f
 	$(call unit_run,$(ECO_B_DIR)/update_lane_b.f,update_lane_tb,$(ECO_B_DIR)/update_lane_b.log)
 
 # Apply the ECO to a copy of revision A's final layout

@@ -21,7 +21,7 @@ SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
 # Folders of the design's RTL files: rtl, and rtl_lp for the derivative
 RTL_FOLDERS = $(sort $(patsubst %/,%,$(dir $(RTL_FILES))))
 
-.PHONY: all test ci model-test cycle-match cycle-match-bad cycle-match-lp cycle-match-lp-bad loop-paths congestion-map bench signoff help check-placed check-placed-bad \
+.PHONY: all test ci model-test cycle-match cycle-match-bad cycle-match-lp cycle-match-lp-bad loop-paths congestion-map check-floorplan-pairs-bad bench signoff help check-placed check-placed-bad \
 	antenna-strict antenna-strict-a antenna-strict-b antenna-strict-bad
 
 all: place
@@ -91,6 +91,22 @@ loop-paths: place
 	status=$$?; \
 	grep '^loop_paths' $(FLOW_DIR)/loop_paths.log; \
 	exit $$status
+
+# Show that the floorplan check finds a derivative's macro that faces away from its lane
+# The copy of the placed DEF turns bank 0's upper macro to face north.
+.PHONY: check-floorplan-pairs-bad
+check-floorplan-pairs-bad:
+	@mkdir -p build/lp/floorplan_bad
+	@sed '0,/memory_hi RM_IHPSG13_1P_256x48_c2_bm_bist + \(FIXED\|PLACED\|LOCKED\) ( \([0-9]*\) \([0-9]*\) ) N ;/s//memory_hi RM_IHPSG13_1P_256x48_c2_bm_bist + \1 ( \2 \3 ) FS ;/' \
+		build/lp/flow/6_place.def > build/lp/floorplan_bad/6_place.def
+	@if python3 scripts/check_floorplan.py --floorplan build/lp/flow/1_floorplan.def --placed build/lp/floorplan_bad/6_place.def \
+			> build/lp/floorplan_bad/check.log 2>&1; then \
+		echo "check-floorplan-pairs-bad: the check passed a macro that faces away from its lane"; exit 1; \
+	elif grep -q '^FAIL: column at x .* faces FS FS N FS' build/lp/floorplan_bad/check.log; then \
+		echo "check-floorplan-pairs-bad: the check failed on the turned macro, as it must"; \
+	else \
+		cat build/lp/floorplan_bad/check.log; echo "check-floorplan-pairs-bad: the check failed, but not on the turned macro"; exit 1; \
+	fi
 
 # Routing congestion map of the placed design, with the macros outlined
 congestion-map: place

@@ -8,6 +8,8 @@ import re
 import sys
 
 MACRO = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+PAIRED_MACRO = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+SIDE_BANKS = 4
 SIGNAL_LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5"]
 UTILIZATION = 0.52
 ASPECT = 1.6
@@ -116,6 +118,34 @@ def expected_north(names):
     return order
 
 
+def check_pairs(check, columns, macros, settings, core, macro_width):
+    """Check the derivative's side columns of stacked pairs and its middle column."""
+    core_x0, core_y0, core_x1, _ = core
+    xs = sorted(columns)
+    check.expect(len(xs) == 3, "macros stand in a west, a middle and an east column")
+    if len(xs) != 3:
+        return
+    west_offset = xs[0] - core_x0
+    check.expect(abs(west_offset - settings.get("macro_west_offset", 60.0)) <= 1.0,
+                 "west column stands %.1f um off the west core edge" % west_offset)
+    east_gap = core_x1 - (xs[2] + macro_width)
+    check.expect(0 <= east_gap <= 1.0, "east column stands against the east core edge (%.2f um)" % east_gap)
+    spine_centre = (xs[0] + macro_width + xs[2]) / 2
+    check.expect(abs(xs[1] + macro_width / 2 - spine_centre) <= 1.0, "middle column stands at the spine's centre")
+    middle = len(macros) - 4 * SIDE_BANKS
+    for x, count in ((xs[0], 2 * SIDE_BANKS), (xs[1], middle), (xs[2], 2 * SIDE_BANKS)):
+        column = sorted(columns[x], reverse=True)
+        check.expect(len(column) == count, "column at x %.1f holds %d macros" % (x, len(column)))
+        faces = [orient for _, _, orient in column]
+        wanted = ["N" if row % 2 == 0 else "FS" for row in range(len(column))]
+        check.expect(faces == wanted, "column at x %.1f faces %s from the north, in stacked pairs" % (x, " ".join(faces)))
+        banks = [re.match(r"bank\\?\[(\d+)\\?\]", name) for _, name, _ in column]
+        pairs = [match.group(1) if match else None for match in banks]
+        check.expect(all(pairs[row] == pairs[row + 1] for row in range(0, len(pairs) - 1, 2)),
+                     "column at x %.1f pairs each bank's two macros" % x)
+    check.expect(abs(min(y for y, _, _ in columns[xs[1]]) - core_y0) <= 0.01, "middle column stands on the south core edge")
+
+
 class Check:
     def __init__(self):
         self.failures = 0
@@ -133,8 +163,12 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     arguments = parser.parse_args()
 
+    # The low-power derivative holds each bank's two 256x48 macros in stacked pairs
+    floorplan_text = open(arguments.floorplan).read()
+    macro_name = PAIRED_MACRO if re.search(r"\s" + PAIRED_MACRO + r"\s", floorplan_text) else MACRO
+    paired = macro_name == PAIRED_MACRO
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
-    sizes = read_lef_sizes([os.path.join(platform, "sg13g2_stdcell.lef"), os.path.join(platform, MACRO + ".lef")])
+    sizes = read_lef_sizes([os.path.join(platform, "sg13g2_stdcell.lef"), os.path.join(platform, macro_name + ".lef")])
     settings = read_settings(arguments.settings)
     check = Check()
 
@@ -166,17 +200,20 @@ def main():
     check.expect(abs(width / height - ASPECT) <= 0.01 * ASPECT, "outline is %.3f to 1" % (width / height))
 
     # Check the macro columns and orientations
-    macros = [component for component in placed["components"] if component[1] == MACRO]
-    macro_width, macro_height = sizes[MACRO]
+    macros = [component for component in placed["components"] if component[1] == macro_name]
+    macro_width, macro_height = sizes[macro_name]
     core_x0, core_y0, core_x1, core_y1 = placed["rows"]
     check.expect(len(macros) > 0 and all(component[2] is not None for component in macros), "%d macros placed" % len(macros))
     columns = {}
     for name, _, x, y, orient in macros:
         columns.setdefault(round(x, 1), []).append((y, name, orient))
-    check.expect(len(columns) == 2, "macros stand in two columns")
+    if paired:
+        check_pairs(check, columns, macros, settings, (core_x0, core_y0, core_x1, core_y1), macro_width)
+    else:
+        check.expect(len(columns) == 2, "macros stand in two columns")
     rows = math.ceil(len(macros) / 2)
     xs = sorted(columns)
-    if len(xs) == 2:
+    if len(xs) == 2 and not paired:
         west_offset = xs[0] - core_x0
         check.expect(abs(west_offset - settings.get("macro_west_offset", 60.0)) <= 1.0,
                      "west column stands %.1f um off the west core edge" % west_offset)
@@ -202,7 +239,7 @@ def main():
     check.expect(bool(halos) and covered, "placement blockages cover every macro and its pin halo")
     intruders = []
     for name, master, x, y, orient in placed["components"]:
-        if master == MACRO or x is None or master not in sizes:
+        if master == macro_name or x is None or master not in sizes:
             continue
         cell_width, cell_height = sizes[master]
         for halo in halos:

@@ -131,7 +131,9 @@ step fill-timing make fill-timing eco-b-fill-timing fill-timing-bad THREADS="$TH
 step clock-report make clock-report THREADS="$THREADS" VARIANT="$VARIANT" CLOCK_SPEF_DIR=$build/signoff/$name/parasitics
 step scan-shift make scan-shift THREADS="$THREADS" VARIANT="$VARIANT"
 step four-state make fourstate VARIANT="$VARIANT"
-step floorplan make check-floorplan THREADS="$THREADS" VARIANT="$VARIANT"
+floorplan_bad=check-floorplan-bad
+[ "$VARIANT" = lp ] && floorplan_bad=check-floorplan-pairs-bad
+step floorplan make check-floorplan "$floorplan_bad" THREADS="$THREADS" VARIANT="$VARIANT"
 step cycle-match make cycle-match THREADS="$THREADS" VARIANT="$VARIANT"
 
 # Check the hand-off views and the timing models of both revisions

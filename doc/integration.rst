@@ -116,6 +116,59 @@ the revision and bits 7:0 the bank count.
      - rounded to nearest, ties away from zero, saturated after rounding
      - 0x0000_0B0A
 
+Low-power derivative
+--------------------
+
+Release 1.3 adds a low-power derivative beside the design above, for a chip that
+must fit the scanner head's power budget. Each bank's memory is two
+``RM_IHPSG13_1P_256x48_c2_bm_bist`` macros, of which only the addressed one is
+enabled, in place of one 512x64 macro. Ports, clocks, modes, port budgets,
+registers and behaviour are the same, cycle for cycle, and it comes in the same
+two revisions, B a metal-only stepping of A. It is a different cell, so a chip
+takes one design or the other, and its views cannot stand in for the other's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2 design
+     - Low-power derivative
+   * - Cell name (LEF macro, Liberty cell, netlist module, GDS top cell, SPEF and SDC design)
+     - ``almada_tsdf``
+     - ``almada_tsdf_lp``
+   * - View files
+     - ``almada_tsdf.*``
+     - ``almada_tsdf_lp.*``
+   * - Footprint
+     - 2649.12 x 1655.64 um
+     - 2606.88 x 1629.18 um
+   * - North pins (same order)
+     - x = 956.6 to 1,795.2 um
+     - x = 824.2 to 1,885.4 um
+   * - West pins (same order)
+     - y = 711.9 to 1,408.7 um
+     - y = 995.0 to 1,483.9 um
+   * - Supply pins
+     - TopMetal1 stripes, 3.0 um at 75.6 um pitch
+     - the same pitch over the narrower outline
+   * - Timing models
+     - ``almada_tsdf_{slow,typ,fast}.lib``
+     - ``almada_tsdf_lp_{slow,typ,fast}.lib``, with the same port budgets
+   * - Power, typical corner, spread-scene workload (revision A)
+     - 91.86 mW (run 34)
+     - 70.35 mW (run 38)
+
+The pins keep their edges and their order, but not their positions, so a chip
+route to one design does not fit the other. Build the derivative's views with
+``make VARIANT=lp views eco-b-views`` into ``build/lp/views`` and
+``build/lp/views_b``; the routed DEF files keep the layout database's name,
+``almada_tsdf``. Sign-off judges the derivative's layout under that name as well,
+because its LVS looks for the GDS cell by the RTL top's name, which the testbench
+fixes. ``make views`` then checks that the delivered GDS equals the signed-off one
+but for the top cell's name, and ``signoff/pending`` lists the item. A chip flow
+that reads one design's LEF with the other's GDS or Liberty now finds no cell of
+that name.
+
 Spares and metal-only changes
 -----------------------------
 
@@ -416,25 +469,37 @@ Power
 
 At the typical corner (1.20 V, 25 C), on the testbench's spread-scene workload at
 120 MHz and 60 MHz, revision A of release 1.2 draws 91.86 mW and revision B
-91.72 mW (sign-off run 32); the split below is that of release 1.0's revision A
-(sign-off run 21, 91.41 mW). The activity covers 20.3 us of the run and comes from
-a simulation without cell delays, so glitch power is left out.
+91.72 mW (sign-off run 32). The low-power derivative's revisions draw 70.35 mW
+and 70.17 mW (run 38). The activity covers 20.3 us of the run and comes from a
+simulation without cell delays, so glitch power is left out.
 
 .. list-table::
    :header-rows: 1
 
-   * - Part
-     - Power (mW)
+   * - Part (mW)
+     - Release 1.2, revision A (run 34)
+     - Derivative, revision A (run 38)
+     - Derivative, revision B (run 38)
    * - SRAM macros
      - 58.23
+     - 36.01
+     - 35.90
    * - Registers
-     - 17.86
+     - 17.85
+     - 17.89
+     - 17.83
    * - Clock network
-     - 7.99
+     - 8.18
+     - 8.39
+     - 8.40
    * - Other logic
-     - 7.34
+     - 7.60
+     - 8.06
+     - 8.05
    * - Total, of which leakage 0.015
-     - 91.41
+     - 91.86
+     - 70.35
+     - 70.17
 
 Fill and density
 ----------------

@@ -350,6 +350,56 @@ slow corners. Figures from the router's own estimate are marked "flow", those fr
      - 0; TM2.c on both
      - 896,403 / 896,403
      - :doc:`release_1.2`
+   * - 34
+     - 10
+     - release 1.2's revision A rebuilt from release 1.3's scripts, sign-off's ``power`` alone, for its split
+     -
+     -
+     -
+     -
+     -
+     - 896,403
+     - :doc:`low_power`
+   * - 35
+     - 10
+     - low-power derivative, first placement (four stacked pairs a side column, two in the middle)
+     - +1.528 (flow)
+     - 0
+     -
+     - 0 (estimate)
+     -
+     -
+     - :doc:`first_placement_lp`
+   * - 36
+     - 10
+     - LVS alone on release 1.2's GDS with its top cell renamed ``almada_tsdf_lp``
+     -
+     -
+     -
+     -
+     - LVS fails: no cell ``almada_tsdf``
+     -
+     - :doc:`low_power`
+   * - 37
+     - 10
+     - derivative's first routed layout, whole sign-off of both revisions
+     - +1.195 / +0.467 (sign-off)
+     - 0
+     - +0.030 / +0.029
+     - 0
+     - 0
+     - 913,367 / 913,367
+     - :doc:`low_power`
+   * - 38
+     - 10
+     - derivative with revision A's delay cells kept off revision B's paths; both revisions with ``--record``
+     - +1.032 / +0.391 (sign-off)
+     - 0
+     - +0.033 / +0.033
+     - 0
+     - 0
+     - 916,869 / 916,869
+     - :doc:`low_power`
 
 The cycle match of the restructured RTL against the first release, and that of
 the low-power derivative against release 1.2, are recorded in :doc:`cycle_match`.

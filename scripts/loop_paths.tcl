@@ -87,7 +87,13 @@ proc worst_path {label from to} {
         lappend ::groups [list $label "" "" "" ""]
         return
     }
+    # Each path group gives its own worst path, so take the worst of them
     set path_end [lindex $ends 0]
+    foreach candidate $ends {
+        if {[get_property $candidate slack] < [get_property $path_end slack]} {
+            set path_end $candidate
+        }
+    }
     set slack [format "%.3f" [get_property $path_end slack]]
     set start [get_full_name [get_property $path_end startpoint]]
     set end [get_full_name [get_property $path_end endpoint]]

@@ -100,7 +100,7 @@ eco-b-views: eco-b-gds
 		$(ECO_B_VIEWS_ENV) VIEWS_SESSION=typ $(PNR) flow/views.tcl > $(ECO_B_DIR)/views_typ.log 2>&1)
 	$(call content_stage,$(ECO_B_DIR)/views_fast.stamp,$(ECO_B_VIEWS_INPUTS),$(ECO_B_VIEWS)/$(VIEW_CELL)_fast.lib,\
 		$(ECO_B_VIEWS_ENV) VIEWS_SESSION=fast $(PNR) flow/views.tcl > $(ECO_B_DIR)/views_fast.log 2>&1)
-	$(call content_stage,$(ECO_B_DIR)/views_gds.stamp,$(ECO_B_DIR)/almada_tsdf_b.gds,$(ECO_B_VIEWS)/$(VIEW_CELL).gds,\
+	$(call content_stage,$(ECO_B_DIR)/views_gds.stamp,flow/rename_view.py $(ECO_B_DIR)/almada_tsdf_b.gds,$(ECO_B_VIEWS)/$(VIEW_CELL).gds,\
 		$(call view_gds,$(ECO_B_DIR)/almada_tsdf_b.gds,$(ECO_B_VIEWS)/$(VIEW_CELL).gds))
 	@grep '^worst slack' $(ECO_B_DIR)/views_slow.log $(ECO_B_DIR)/views_typ.log $(ECO_B_DIR)/views_fast.log
 	python3 scripts/check_views.py $(CHECK_VIEWS_CELL) --views $(ECO_B_VIEWS) --def $(ECO_B_DIR)/eco_b.def --gds $(ECO_B_DIR)/almada_tsdf_b.gds

@@ -141,7 +141,7 @@ views: route gds
 		$(VIEWS_ENV) VIEWS_SESSION=typ $(PNR) flow/views.tcl > $(FLOW_DIR)/views_typ.log 2>&1)
 	$(call content_stage,$(FLOW_DIR)/views_fast.stamp,$(VIEWS_INPUTS),$(VIEWS_DIR)/$(VIEW_CELL)_fast.lib,\
 		$(VIEWS_ENV) VIEWS_SESSION=fast $(PNR) flow/views.tcl > $(FLOW_DIR)/views_fast.log 2>&1)
-	$(call content_stage,$(FLOW_DIR)/views_gds.stamp,$(FLOW_DIR)/almada_tsdf.gds,$(VIEWS_DIR)/$(VIEW_CELL).gds,\
+	$(call content_stage,$(FLOW_DIR)/views_gds.stamp,flow/rename_view.py $(FLOW_DIR)/almada_tsdf.gds,$(VIEWS_DIR)/$(VIEW_CELL).gds,\
 		$(call view_gds,$(FLOW_DIR)/almada_tsdf.gds,$(VIEWS_DIR)/$(VIEW_CELL).gds))
 	@grep '^worst slack' $(FLOW_DIR)/views_slow.log $(FLOW_DIR)/views_typ.log $(FLOW_DIR)/views_fast.log
 	python3 scripts/check_views.py $(CHECK_VIEWS_CELL) --views $(VIEWS_DIR) --def $(FLOW_DIR)/$(FINAL_STAGE).def --gds $(FLOW_DIR)/almada_tsdf.gds

@@ -22,7 +22,9 @@ def rename_gds(old, new, source, target):
     if layout.cell(new) is not None:
         sys.exit(f"rename_view: {source} already holds a cell {new}")
     layout.rename_cell(layout.cell(old).cell_index(), new)
-    layout.write(target)
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(target, save)
     return 1
 
 

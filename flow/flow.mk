@@ -280,7 +280,7 @@ manifest-compare-bad:
 	@if python3 scripts/manifest.py $(MANIFEST_ARGS) --output $(BUILD_DIR)/manifest_bad/built.tsv \
 		--compare $(BUILD_DIR)/manifest_bad/manifest.tsv > $(BUILD_DIR)/manifest_bad/compare.log 2>&1; then \
 		echo "manifest-compare-bad: the comparison passed a changed checksum"; exit 1; \
-	elif grep -q ^manifest: revision A $(VIEW_CELL).gds differs' $(BUILD_DIR)/manifest_bad/compare.log; then \
+	elif grep -q '^manifest: revision A $(VIEW_CELL).gds differs' $(BUILD_DIR)/manifest_bad/compare.log; then \
 		echo "manifest-compare-bad: the comparison failed on the changed GDS checksum, as it must"; \
 	else \
 		echo "manifest-compare-bad: the comparison failed, but not on the changed checksum"; exit 1; \

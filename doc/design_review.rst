@@ -178,7 +178,8 @@ records of release 1.2 and the macros' Liberty and LEF files.
        middle column under the spine, with 137.8 um channels (plan,
        *Floorplan of the low-power derivative*).
      - run 35: first placement's congestion map, worst paths and picture
-       against the derivation (:doc:`/runs/first_placement_lp`)
+       against the derivation (run record *First placement, low-power
+       derivative*)
    * - D3
      - A fresh clone in another folder has no locked files beside it, so its
        ``lock`` check judges nothing, and a release run there cannot show that

@@ -4,6 +4,9 @@ Integration notes
 This page is for the chip team that places ``almada_tsdf`` beside the stream hub.
 The block is flat, with one SRAM macro per bank, and is delivered in two
 revisions, A and B, that differ only in the lanes' rounding and the ID register.
+From release 1.3 a low-power derivative, ``almada_tsdf_lp``, is delivered beside
+it (see *Low-power derivative*); what follows holds for both designs unless that
+section says otherwise.
 
 Views
 -----
@@ -17,8 +20,11 @@ supplies, each Liberty model's pins, arcs and corner, each SPEF file's design,
 ports and nets, both constraint files' clocks, test pins and port delays, and the
 GDS top cell and its extent.
 
-Views of release 1.1 come from commit a75d478 (tag ``v1.1``). Those of release
-1.0 came from commit 8842ed5 (tag ``v1.0``).
+Views of release 1.3 come from commit 8092f9f, those of release 1.2 from
+commit ca97655 (tag ``v1.2``), those of release 1.1 from commit a75d478 (tag
+``v1.1``) and those of release 1.0 from commit 8842ed5 (tag ``v1.0``). The
+derivative's views are the same files under the name ``almada_tsdf_lp``
+(``almada_tsdf_lp.gds`` and so on), with their own sizes.
 
 Each corner's SPEF file carries that corner's capacitances, scaled from the kit's
 single extraction model (by 1.12 at the slow corner and 0.88 at the fast one),

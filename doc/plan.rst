@@ -29,6 +29,9 @@ Sizes
      - 2 x ``BANKS`` voxels in x, 32 in y, 16 in z
    * - Memory per bank
      - one RM_IHPSG13_1P_512x64_c2_bm_bist, 512 words of 48 used bits
+   * - Memory per bank, low-power derivative
+     - two RM_IHPSG13_1P_256x48_c2_bm_bist, 256 words of 48 bits each (see
+       `Low-power derivative`_)
    * - Voxels per bank
      - 1,024, stored in pairs
    * - Queue depth (parameter ``QUEUE_DEPTH``)

@@ -1,6 +1,131 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 8092f9f. It adds a low-power derivative beside the
+design of release 1.2, for a chip that must fit the scanner head's power budget.
+Each bank's memory in the derivative is two ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+macros, with only the addressed one enabled, in place of one 512x64 macro with 16
+bits masked off. The derivative keeps the ports, clocks, modes, port budgets,
+registers and behaviour cycle for cycle, and comes in the same two revisions.
+Release 1.2's design is unchanged: its rebuilt hand-off files equal
+``runs/manifest_1.2.tsv`` byte for byte, so a chip already taped out with it keeps
+it. The release run is run 39 (run record *Release 1.3*), and the derivative's
+record is the run record *Low-power derivative, release 1.3*.
+
+Changes
+~~~~~~~
+
+* **Memory wrapper.** ``design_lp.json`` lists ``rtl_lp/voxel_sram.v`` in place
+  of ``rtl/voxel_sram.v``, with the same module name and ports, so that no
+  instance of release 1.2 gains a scope. Address bit 8 chooses the macro, and the
+  read data come from the macro that was read, as bit 8 was registered at the
+  read. The derivative's RTL matches release 1.2's cycle for cycle at every port
+  over the full regression in both revisions (176,228 cycles each,
+  ``make VARIANT=lp cycle-match``).
+* **Power.** 70.35 mW for revision A and 70.17 mW for revision B at the typical
+  corner on the spread-scene workload (run 38), 23.4% below release 1.2's
+  revision A (91.86 mW). The SRAM macros draw 36.01 mW instead of 58.23 mW.
+* **Floorplan.** Four stacked pairs of macros in each side column and two in a
+  middle column under the spine, each pair facing its lane's 137.8 um channel
+  (plan, *Floorplan of the low-power derivative*). The outline follows the same
+  rule and is 2606.88 x 1629.18 um.
+* **Cell name.** The derivative's views carry ``almada_tsdf_lp`` (LEF macro,
+  Liberty cell, netlist module, GDS top cell, SPEF and SDC design), so that a chip
+  flow cannot mix them with release 1.2's.
+* **Revision B's paths.** Revision A's hold repair pads the short paths on their
+  own branches, off revision B's cone, and placement takes no delay cell for a
+  buffer, so revision B's 200 worst stage-B paths carry none of revision A's
+  delay cells. Revision B meets setup by +0.391 ns.
+* **Build.** ``make VARIANT=lp`` builds the derivative into ``build/lp``, and
+  ``make signoff VARIANT=lp`` signs it off as ``make signoff`` does release 1.2's
+  design. CI runs the function checks on both of the derivative's
+  configurations.
+* **Correction to the notes of release 1.2.** The integration notes of release
+  1.2 (*Spares and metal-only changes*) listed a third set of spares, 110
+  buffers, inverters and delay cells named ``spare_eco_*`` for revision B's new
+  selects. Revision A of release 1.2 holds no such cell: ``11_ready_spares.txt``
+  is empty, and the 306 buffers that revision B's selects need are revision A's
+  own cells on its own nets. Revision A carries two sets, 831 cells with their
+  ties: the rounding kit (213 gates and 72 ties) and 42 general kits (420 cells
+  and 126 ties). The notes are corrected; the layouts and files of release 1.2
+  were never affected. The release records of 1.0 and 1.1 no longer quote a
+  folder outside the repository.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2, A / B
+     - Derivative, A / B
+   * - Sign-off (``--record``; ``--release`` in run 39)
+     - PASS / PASS (runs 32, 33)
+     - PASS / PASS (runs 38, 39)
+   * - Setup, slow corner, without fill
+     - +0.620 / +0.265 ns
+     - +1.032 / +0.391 ns
+   * - Hold, fast corner, without fill
+     - +0.033 / +0.033 ns
+     - +0.033 / +0.033 ns
+   * - Setup and hold with the delivered fill, grounded
+     - +0.619, +0.030 / +0.233, +0.030 ns
+     - +0.977, +0.028 / +0.336, +0.027 ns
+   * - Shortest period of the worst path
+     - 7.713 / 8.068 ns
+     - 7.301 / 7.942 ns
+   * - Power, typical corner
+     - 91.86 / 91.72 mW
+     - 70.35 / 70.17 mW
+   * - Die
+     - 2649.12 x 1655.64 um (4.386 mm2)
+     - 2606.88 x 1629.18 um (4.247 mm2)
+   * - Macro area, standard-cell area, placed instances
+     - 1,501,024 um2, 896,403 um2, 53,693
+     - 1,416,998 um2, 916,869 um2, 56,288
+   * - Static IR drop
+     - 0.067%
+     - 0.055%
+   * - ECO: added, removed, resized, moved
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+
+Open items
+~~~~~~~~~~
+
+* **The release run ran on commit c2f4c40.** Run 39 passed every step on both
+  designs but the failing case of the manifest comparison, whose recipe had lost
+  a quote. Commit 8092f9f restores it; on fresh clones of 8092f9f both designs
+  rebuilt to their manifests and the failing case failed as it must, but the whole
+  ``make signoff`` of 8092f9f was not run.
+* **Sign-off judges the derivative under the RTL top's name.** Its LVS looks for
+  the GDS cell named after the RTL top, ``almada_tsdf``, which the locked
+  testbench fixes, and fails on a GDS whose top cell is ``almada_tsdf_lp``
+  (run 36). Sign-off therefore judges the layout under ``almada_tsdf``, and
+  ``make views`` proves each delivered GDS equal to it but for the top cell's name.
+  The ``tool:`` rows ``views_cell:almada_tsdf_lp`` and ``views_cell:almada_tsdf_lp_b``
+  stay in ``signoff/pending``. The routed DEF files keep the name
+  ``almada_tsdf``.
+* **Sign-off's extraction leaves fill out**, for the derivative as for release
+  1.2 (``tool:`` rows), and the grounded-fill bound stands in.
+* **The bench lock in a fresh clone.** A clone in another folder has no locked
+  copy beside it, so its ``lock`` check is not applicable. The claim that the
+  locked testbench ran unchanged rests on CI's function check of both of the
+  derivative's configurations and on run 38, where ``lock`` passed.
+* **Revision A's worst path** (+1.032 ns) runs from the brick engine in the
+  spine's east third to bank 3 in the west column's south; a faster speed grade
+  would start there.
+* **One mutant survives** in both of the derivative's fresh draws, the same as
+  release 1.2's (a queue entry's data out of reset, which no port can observe).
+* Release 1.2's other open items stand for both designs: TopMetal2 density
+  (TM2.c) at the chip, sign-off's ``base_layers`` reading no GDS, size (+28% on
+  the first estimate of 31,000 cells; the derivative has 40,724 logic cells), the
+  Murphi models' loop forms and the timing models' port budgets.
+
 Release 1.2
 -----------
 

@@ -400,6 +400,16 @@ slow corners. Figures from the router's own estimate are marked "flow", those fr
      - 0
      - 916,869 / 916,869
      - :doc:`low_power`
+   * - 39
+     - 10
+     - release 1.3: ``make signoff VARIANT=lp`` and ``make signoff`` from fresh clones of commit c2f4c40; the manifest steps again from fresh clones of 8092f9f
+     - +1.032 / +0.391 and +0.620 / +0.265 (sign-off)
+     - 0
+     - +0.033 on all four
+     - 0
+     - 0; TM2.c on all four
+     - 916,869 and 896,403
+     - :doc:`release_1.3`
 
 The cycle match of the restructured RTL against the first release, and that of
 the low-power derivative against release 1.2, are recorded in :doc:`cycle_match`.

@@ -2,7 +2,9 @@
 # make builds the design of release 1.2. make VARIANT=lp builds the low-power derivative, whose
 # bank memories are each two 256x48 SRAMs, from design_lp.json into folders of its own under
 # build/lp. The derivative's hand-off views carry the cell name almada_tsdf_lp; its RTL top and its
-# layout database keep almada_tsdf, which the testbench instantiates.
+# layout database keep almada_tsdf, which the testbench instantiates. make VARIANT=140 builds the
+# derivative's 140 MHz speed grade from design_140.json into build/140, with the views' cell name
+# almada_tsdf_140.
 VARIANT ?=
 ifeq ($(VARIANT),)
 DESIGN_JSON = design.json
@@ -20,6 +22,21 @@ VIEW_CELL = almada_tsdf_lp
 SIGNOFF_NAME = almada_tsdf_lp
 DESIGN_MANIFEST = runs/manifest_1.3.tsv
 DOC_PICTURE = doc/layout_lp.png
+else ifeq ($(VARIANT),140)
+DESIGN_JSON = design_140.json
+BUILD_DIR = build/140
+SRAM_MASTER = RM_IHPSG13_1P_256x48_c2_bm_bist
+VIEW_CELL = almada_tsdf_140
+SIGNOFF_NAME = almada_tsdf_140
+DESIGN_MANIFEST = runs/manifest_1.4.tsv
+DOC_PICTURE = doc/layout_140.png
+CORE_PERIOD_NS = 7.142
 else
-$(error VARIANT is "$(VARIANT)", and must be empty or lp)
+$(error VARIANT is "$(VARIANT)", and must be empty, lp or 140)
 endif
+
+# Core clock period
+# The constraints read it from the environment, 8.333 ns where it is not set; the register clock
+# has twice the period.
+CORE_PERIOD_NS ?= 8.333
+export CORE_PERIOD_NS

@@ -10,9 +10,19 @@ if {$sdc_mode ni {func shift}} {
     error "almada_tsdf.sdc: unknown mode $sdc_mode"
 }
 
+# Pick the core clock period
+# The 140 MHz speed grade sets CORE_PERIOD_NS to 7.142; releases 1.2 and 1.3 run at 8.333 ns. The
+# register clock has twice the core clock's period.
+if {[info exists ::env(CORE_PERIOD_NS)]} {
+    set core_period $::env(CORE_PERIOD_NS)
+} else {
+    set core_period 8.333
+}
+set register_period [expr {2 * $core_period}]
+
 # Core clock
 if {$sdc_mode eq "func"} {
-    create_clock -name clk_core -period 8.333 [get_ports clk_core]
+    create_clock -name clk_core -period $core_period [get_ports clk_core]
 } else {
     create_clock -name clk_core -period 40.0 [get_ports clk_core]
 }
@@ -21,7 +31,7 @@ if {$sdc_mode eq "func"} {
 # clk_reg is divided from clk_core outside the block and enters on its own pin, so it is a clock of
 # its own port with rising edges on every other clk_core edge, timed together with clk_core.
 if {$sdc_mode eq "func"} {
-    create_clock -name clk_reg -period 16.666 [get_ports clk_reg]
+    create_clock -name clk_reg -period $register_period [get_ports clk_reg]
 } else {
     create_clock -name clk_reg -period 40.0 [get_ports clk_reg]
 }
@@ -112,8 +122,8 @@ if {$sdc_mode eq "func"} {
     # Bound the resets into their synchronizers
     # Both resets are asynchronous to the clocks and reach only the first synchronizer stage in this
     # mode, so each gets one period of its clock as a bound and no hold check.
-    set_max_delay 8.333 -ignore_clock_latency -from [get_ports rst_core_n]
-    set_max_delay 16.666 -ignore_clock_latency -from [get_ports rst_reg_n]
+    set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
+    set_max_delay $register_period -ignore_clock_latency -from [get_ports rst_reg_n]
     set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 
 } else {

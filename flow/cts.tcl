@@ -137,6 +137,7 @@ report_worst_slack -min -digits 3
 repair_design
 setup_repair_cells
 repair_timing -setup -setup_margin $setup_margin
+repair_revision_b_setup -setup_margin $setup_margin
 hold_repair_cells
 detailed_placement
 

@@ -353,6 +353,31 @@ proc find_revision_registers {} {
     }
 }
 
+# Tie a lane's bias high
+# Its loads join the nearest tie-high net of revision A, and the old tie keeps the bias net alone,
+# so no cell comes or goes.
+proc tie_bias_high {prefix} {
+    set bias_tie [$::block findInst "${prefix}round_bias_tie"]
+    set bias [[$bias_tie findITerm L_LO] getNet]
+    $bias setDoNotTouch 0
+    set high [live_high_net $bias_tie]
+    foreach term [$bias getITerms] {
+        if {[$term isInputSignal]} {
+            set load [$term getInst]
+            set keep [$load isDoNotTouch]
+            $load setDoNotTouch 0
+            $term disconnect
+            $term connect $high
+            $load setDoNotTouch $keep
+        }
+    }
+    if {[$bias getWire] ne "NULL"} {
+        odb::dbWire_destroy [$bias getWire]
+    }
+    $bias setDoNotTouch 1
+    touch $high
+}
+
 # Rebuild each lane's select and turn on the revision bits
 # The select becomes the fraction adder's carry OR a tie (the fraction after the bias is all ones)
 # where the integer sum is not negative. All ones holds exactly when the two rows differ in every
@@ -365,6 +390,15 @@ proc rewire_revision_b {} {
         set select [dict get $::selects $prefix]
         set fold [regsub {round_select$} [$select getName] ""]
         set carry_driver [eco_net_driver $select]
+
+        # Keep the select of a lane that holds its own tie test
+        # Such a lane's select already takes the tie when the bias is high, so only the bias changes.
+        if {[$block findNet "${fold}fraction_half"] ne "NULL"} {
+            puts "eco_b: lane $prefix holds its tie test, select from [$carry_driver getName]"
+            dict set ::new_selects $prefix [output_pin $carry_driver]
+            tie_bias_high $prefix
+            continue
+        }
         puts "eco_b: lane $prefix, carry from [$carry_driver getName]"
 
         # Find the sign of the integer sum, by whose driver the select's spares stand
@@ -419,27 +453,7 @@ proc rewire_revision_b {} {
         wire_pins $cell [list A $carry B $round_tie X $select]
         dict set ::new_selects $prefix [output_pin $cell]
 
-        # Tie the bias high: its loads join the nearest tie-high net of revision A, and the old tie
-        # keeps the bias net alone, so no cell comes or goes
-        set bias_tie [$block findInst "${prefix}round_bias_tie"]
-        set bias [[$bias_tie findITerm L_LO] getNet]
-        $bias setDoNotTouch 0
-        set high [live_high_net $bias_tie]
-        foreach term [$bias getITerms] {
-            if {[$term isInputSignal]} {
-                set load [$term getInst]
-                set keep [$load isDoNotTouch]
-                $load setDoNotTouch 0
-                $term disconnect
-                $term connect $high
-                $load setDoNotTouch $keep
-            }
-        }
-        if {[$bias getWire] ne "NULL"} {
-            odb::dbWire_destroy [$bias getWire]
-        }
-        $bias setDoNotTouch 1
-        touch $high
+        tie_bias_high $prefix
     }
 
     # Turn on the revision bits

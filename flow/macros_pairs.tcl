@@ -1,12 +1,7 @@
 # Macro placement of the low-power derivative
-# Sourced by flow/macros.tcl when each bank holds two SRAMs. Each bank's pair stands one above the
-# other, the upper macro facing south (R0) and the lower one north (MX), so that both face the
-# bank's lane channel between them and their equal pins lie across it from each other. The side
-# columns against the core's west and east edges hold macro_side_banks banks each, and the other
-# banks stand in a middle column against the core's south edge, under the spine (doc/plan.rst,
-# Floorplan of the low-power derivative).
 
 # Pair the SRAMs by bank
+# flow/macros.tcl sources this file when each bank holds two SRAMs.
 set banks [dict create]
 foreach inst $macros {
     if {![regexp {^bank\\?\[(\d+)\\?\]\.u_lane\.memory\.memory_(hi|lo)$} [$inst getName] -> bank half]} {
@@ -49,6 +44,8 @@ proc row_y {y} {
 }
 
 # Place one bank's pair with its upper macro's top at a given y
+# The upper macro faces south (R0) and the lower one north (MX), so that both face the bank's lane
+# channel between them and their equal pins lie across it from each other.
 set pair_boxes {}
 proc place_pair {bank x top} {
     set upper [dict get $::banks $bank hi]
@@ -63,6 +60,9 @@ proc place_pair {bank x top} {
 }
 
 # Side columns from the north, then the middle column down to the south edge
+# The side columns against the core's west and east edges hold macro_side_banks banks each, and
+# the other banks stand in a middle column against the core's south edge, under the spine
+# (Almada-TSDF specification, Floorplan of the low-power derivative).
 set bank_pitch [expr {2 * $macro_height + $channel_height + $macro_pair_gap}]
 set bank 0
 foreach x [list $west_x $east_x] {

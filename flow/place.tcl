@@ -28,6 +28,7 @@ detailed_placement
 # Hold waits for the clock tree.
 estimate_parasitics -placement
 repair_timing -setup
+repair_revision_b_setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -56,6 +56,7 @@ report_worst_slack -min -digits 3
 repair_design -slew_margin $route_slew_margin
 setup_repair_cells
 repair_timing -setup -setup_margin $setup_margin
+repair_revision_b_setup -setup_margin $setup_margin
 hold_repair_cells
 unset_case_analysis [get_ports scan_en]
 set held [hold_change_cone]

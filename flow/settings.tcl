@@ -366,3 +366,63 @@ proc hold_repair_cells {} {
         unset_dont_use {sg13g2_dlygate*}
     }
 }
+
+# Repair setup once more with revision B's rounding
+# In the speed grade each lane holds its own tie test, and revision B changes only the bias ties.
+# Revision A's low bias makes the tie path a constant that repair never sees, so setup is repaired
+# again with each bias net on a tie-high cell of its own, which is removed before anything else
+# runs. Lanes without their own tie test skip this.
+proc repair_revision_b_setup {args} {
+    set block [ord::get_db_block]
+    set ties {}
+    foreach net [$block getNets] {
+        if {![string match *round_select [$net getName]]} {
+            continue
+        }
+        set fold [regsub {round_select$} [$net getName] ""]
+        set lane [regsub {fold\.$} $fold ""]
+        set tie [$block findInst "${lane}round_bias_tie"]
+        if {[$block findNet "${fold}fraction_half"] ne "NULL" && $tie ne "NULL"} {
+            lappend ties $tie
+        }
+    }
+    if {[llength $ties] == 0} {
+        return
+    }
+
+    # Hang each bias net on a tie-high cell
+    set high_master [[ord::get_db] findMaster sg13g2_tiehi]
+    set swaps {}
+    foreach tie $ties {
+        set term [$tie findITerm L_LO]
+        set net [$term getNet]
+        set kept [list [$tie isDoNotTouch] [$net isDoNotTouch]]
+        $net setDoNotTouch 0
+        $tie setDoNotTouch 0
+        $term disconnect
+        set high [odb::dbInst_create $block $high_master "[$tie getName]_revision_b"]
+        $high setLocation {*}[$tie getLocation]
+        $high setPlacementStatus PLACED
+        [$high findITerm L_HI] connect $net
+        $net setDoNotTouch 1
+        $high setDoNotTouch 1
+        lappend swaps [list $tie $high $net $kept]
+    }
+    puts "repair_revision_b_setup: [llength $swaps] biases tied high"
+    report_worst_slack -max -digits 3
+    repair_timing -setup {*}$args
+    report_worst_slack -max -digits 3
+
+    # Put the bias nets back on their own ties
+    foreach swap $swaps {
+        lassign $swap tie high net kept
+        $net setDoNotTouch 0
+        $high setDoNotTouch 0
+        [$high findITerm L_HI] disconnect
+        odb::dbInst_destroy $high
+        [$tie findITerm L_LO] connect $net
+        $tie setDoNotTouch [lindex $kept 0]
+        $net setDoNotTouch [lindex $kept 1]
+    }
+    puts "repair_revision_b_setup: biases tied low again"
+}

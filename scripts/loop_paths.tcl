@@ -13,8 +13,35 @@ if {$routed} {
     estimate_parasitics -placement
 }
 file mkdir $flow_dir/reports
-set report_file $flow_dir/reports/loop_paths.rpt
+set bias_high [expr {[info exists ::env(LOOP_BIAS_HIGH)] && $::env(LOOP_BIAS_HIGH)}]
+set report_file $flow_dir/reports/[expr {$bias_high ? "loop_paths_bias_high.rpt" : "loop_paths.rpt"}]
 puts "loop_paths: stage $stage"
+
+# Tie each lane's rounding bias high, as revision B does
+# Revision B joins the bias nets to tie-high cells, which makes the lanes' tie tests live. This
+# scratch session hangs each bias net on a new tie-high cell in the old tie's place, so that
+# revision B's stage B can be timed on revision A's placement.
+if {$bias_high} {
+    set block [ord::get_db_block]
+    set tie_high [[ord::get_db] findMaster sg13g2_tiehi]
+    set ties 0
+    foreach inst [$block getInsts] {
+        if {![string match *round_bias_tie [$inst getName]]} {
+            continue
+        }
+        set term [$inst findITerm L_LO]
+        set net [$term getNet]
+        $net setDoNotTouch 0
+        $inst setDoNotTouch 0
+        $term disconnect
+        set high [odb::dbInst_create $block $tie_high "[$inst getName]_high"]
+        $high setLocation {*}[$inst getLocation]
+        $high setPlacementStatus PLACED
+        [$high findITerm L_HI] connect $net
+        incr ties
+    }
+    puts "loop_paths: $ties rounding biases tied high"
+}
 
 # Pick registers by instance name
 proc register_cells {patterns {exclude {}}} {
@@ -131,6 +158,9 @@ set forward_ends [endpoint_pins {bank*.u_lane.forward_voxel* bank*.u_lane.forwar
 worst_path "lane stage A" $stage_r $stage_a_ends
 worst_path "lane stage B to SRAM" $stage_a $sram_ends
 worst_path "lane stage B to forward" $stage_a $forward_ends
+
+# Brick engine to the lanes
+worst_path "engine to SRAM" [register_cells {u_engine.*}] $sram_ends
 
 # SRAM read and ports
 set sram_cells [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_1P_*"]

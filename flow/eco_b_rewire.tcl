@@ -252,7 +252,15 @@ proc change_cone {} {
         while {[$::block findNet "${fold}integer_sum\\\[$width\\\]"] ne "NULL"} {
             incr width
         }
-        lappend pending [$::block findNet "${fold}integer_sum\\\[[expr {$width - 1}]\\\]"] $select
+        # A lane that holds its own tie test takes its sign from integer_negative, and repair may
+        # have folded the integer sum's low bits away
+        foreach name [list "${fold}integer_sum\\\[[expr {$width - 1}]\\\]" "${fold}integer_negative" "${fold}fraction_half"] {
+            set net [$::block findNet $name]
+            if {$net ne "NULL"} {
+                lappend pending $net
+            }
+        }
+        lappend pending $select
     }
     while {[llength $pending] > 0} {
         set net [lindex $pending end]

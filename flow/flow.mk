@@ -7,7 +7,7 @@ SDC_FILES = constraints/almada_tsdf.sdc
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_THREADS=$(THREADS) EXTRACT_COMMAND='$(EXTRACT)' \
 	FLOW_DESIGN=$(DESIGN_JSON) FLOW_SRAM=$(SRAM_MASTER) FLOW_VIEW_CELL=$(VIEW_CELL)
-FLOW_COMMON = flow/settings.tcl flow/flow.mk tools/tools.mk design.mk
+FLOW_COMMON = flow/settings.tcl flow/eco_b_rewire.tcl flow/flow.mk tools/tools.mk design.mk
 
 .PHONY: synth floorplan place route gds fill-timing density density-bad manifest correlation fill-timing views check-views-bad picture final-picture doc-picture clock-report check-floorplan check-floorplan-bad early FORCE
 

@@ -23,11 +23,29 @@ module booth_mul_add_tb;
 
     int errors = 0;
 
+    int ties [2];
+
+    // Round the exact sum down, or with the bias up from above one half
+    // ROUND_BIAS_NEAREST is set for the speed grade's multiply-add, whose bias also rounds a tie
+    // away from zero. The tie takes the sign of the integer part at the result's width, which
+    // differs from the exact sign only where the result overflows.
     function automatic longint expect_value(longint a, longint b, longint c, int frac, int bias, int out_width);
         longint total;
-        total = a * b + (c <<< frac) + (bias ? ((64'sd1 <<< (frac - 1)) - 1) : 0);
-        total = total >>> frac;
-        return total & ((64'sd1 <<< out_width) - 1);
+        longint half;
+        longint integer_part;
+        longint remainder;
+        logic   negative;
+        half = 64'sd1 <<< (frac - 1);
+        total = a * b + (c <<< frac);
+        integer_part = total >>> frac;
+        remainder = total - (integer_part <<< frac);
+        negative = integer_part[out_width - 1];
+        if (bias && remainder > half) integer_part++;
+`ifdef ROUND_BIAS_NEAREST
+        if (bias && remainder == half && !negative) integer_part++;
+`endif
+        if (remainder == half) ties[negative]++;
+        return integer_part & ((64'sd1 <<< out_width) - 1);
     endfunction
 
     task automatic check_lane(logic [16:0] a, logic [15:0] b, logic [15:0] c, logic bias);
@@ -54,6 +72,31 @@ module booth_mul_add_tb;
         end
     endtask
 
+    // Make a product that ends in exactly one half
+    // The multiplier's lowest one is at column k and the multiplicand's at column FRAC - 1 - k, so
+    // the product's lowest one lands at column FRAC - 1.
+    task automatic check_lane_tie(logic bias);
+        int k;
+        logic [16:0] a;
+        logic [15:0] b;
+        k = $urandom_range(14);
+        b = 16'(($urandom | 1) << k);
+        a = 17'($urandom);
+        a = ((a >> (15 - k)) << (15 - k)) | (17'd1 << (14 - k));
+        check_lane(a, b, $urandom, bias);
+    endtask
+
+    task automatic check_vox_tie(logic bias);
+        int k;
+        logic [13:0] a;
+        logic [15:0] b;
+        k = $urandom_range(11);
+        b = 16'(($urandom | 1) << k);
+        a = 14'($urandom);
+        a = ((a >> (12 - k)) << (12 - k)) | (14'd1 << (11 - k));
+        check_vox(a, b, $urandom, bias);
+    endtask
+
     initial begin
         int n;
         logic [16:0] corner_a [0:7];
@@ -77,6 +120,17 @@ module booth_mul_add_tb;
         for (n = 0; n < LANE_VECTORS; n++)
             check_lane($urandom, $urandom, $urandom, $urandom);
 
+        // Fold the ties at -0.5 and +0.5 of the lane with old weight 2 and new weight 1
+        $display("lane ties at -0.5 and +0.5, difference 8192 at factor 10922");
+        for (int bias = 0; bias < 2; bias++) begin
+            check_lane(17'd8192, 16'd10922, -16'sd2731, bias[0]);
+            check_lane(17'd8192, 16'd10922, -16'sd2730, bias[0]);
+        end
+
+        $display("lane random ties, %0d vectors", LANE_VECTORS / 10);
+        for (n = 0; n < LANE_VECTORS / 10; n++)
+            check_lane_tie($urandom);
+
         $display("voxelizer sweep of every multiplier with random operands");
         for (int b = 0; b < 65536; b++)
             for (int r = 0; r < 8; r++)
@@ -89,6 +143,14 @@ module booth_mul_add_tb;
                 check_vox(a[13:0], corner_b[r], 1'b1, 1'b1);
             end
 
+        $display("voxelizer random ties, %0d vectors", LANE_VECTORS / 10);
+        for (n = 0; n < LANE_VECTORS / 10; n++)
+            check_vox_tie($urandom);
+
+        $display("ties checked: %0d with a negative integer part, %0d with a positive one", ties[1], ties[0]);
+        if (ties[0] == 0 || ties[1] == 0) begin
+            errors++; $display("a tie of one sign was not covered");
+        end
         if (errors == 0) $display("PASS booth_mul_add");
         else $error("FAIL booth_mul_add, %0d mismatches", errors);
         $finish;

@@ -241,6 +241,13 @@ module update_lane_tb;
         tick();
     endtask
 
+    // Read one distance back through the engine port
+    task automatic read_distance(int address, int half, output int distance);
+        engine_read_word(address);
+        tick(2);
+        distance = half ? int'($signed(read_data[39:24])) : int'($signed(read_data[15:0]));
+    endtask
+
     function automatic int signed_distance(int address, int half);
         return half ? int'($signed(model[address][39:24])) : int'($signed(model[address][15:0]));
     endfunction
@@ -262,6 +269,9 @@ module update_lane_tb;
     end
 
     initial begin
+        int negative_tie;
+        int positive_tie;
+
         $display("reset");
         repeat (3) @(negedge clk);
         rst_n = 1'b1;
@@ -277,6 +287,8 @@ module update_lane_tb;
         engine_write_word(12, {voxel(0, 0, 0), voxel(-1, 1, 1)});
         engine_write_word(13, {voxel(-12345, 0, 0), voxel(999, 0, 0)});
         engine_write_word(14, {voxel(100, 0, 0), voxel(-200, 0, 0)});
+        engine_write_word(15, {voxel(0, 0, 0), voxel(-2731, 2, 0)});
+        engine_write_word(16, {voxel(-2730, 2, 0), voxel(0, 0, 0)});
         end_page();
 
         $display("page out 16 words and back to back reads");
@@ -309,6 +321,26 @@ module update_lane_tb;
 `endif
         expect_distance("empty, 700", 13, 0, 700, 2);
         expect_distance("empty, 700, other half", 13, 1, 700, 2);
+
+        // Check ties of either sign from one difference, factor and weight pair
+        // Both fold a difference of 8192 at factor 10922 (new weight 1, old weight 2), and the old
+        // distances differ only in the lowest bit. The exact results are -0.5 and +0.5, so only the
+        // sign of the integer sum can round them away from zero.
+        add(make_entry(15, 0, 5461, 1, 0), 2);
+        add(make_entry(16, 1, 5462, 1, 1), 2);
+        run_requests();
+`ifdef REVISION_B
+        expect_distance("-2731 + 5461 at 1/3, tie at -0.5", 15, 0, -1, 3);
+        expect_distance("-2730 + 5462 at 1/3, tie at +0.5", 16, 1, 1, 3);
+`else
+        expect_distance("-2731 + 5461 at 1/3, tie at -0.5", 15, 0, -1, 3);
+        expect_distance("-2730 + 5462 at 1/3, tie at +0.5", 16, 1, 0, 3);
+`endif
+        read_distance(15, 0, negative_tie);
+        read_distance(16, 1, positive_tie);
+        end_page();
+        $display("worked cases: the lane gives %0d for the tie at -0.5 and %0d for the tie at +0.5",
+                 negative_tie, positive_tie);
 
         $display("weight saturation at 63, back to back on one voxel");
         for (int n = 0; n < 50; n++) add(make_entry(14, n % 2, 1000 - 37 * n, 3, n % 2), 2);

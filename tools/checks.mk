@@ -8,13 +8,21 @@ SRAM_MODELS = $(KIT_MODELS)/sg13g2_sram/verilog/$(SRAM_MASTER).v \
 
 .PHONY: fourstate fourstate-bad fourstate_bad_run equiv equiv-bad scan-shift scan-shift-bad scan_shift_bad_run
 
+# Defines of the four-state bench
+# The bench runs the core clock at 8.333 ns unless CORE_PERIOD_NS is defined, so the period is
+# passed only where the design's differs.
+FOURSTATE_DEFINES = +define+FUNCTIONAL
+ifneq ($(CORE_PERIOD_NS),8.333)
+FOURSTATE_DEFINES += +define+CORE_PERIOD_NS=$(CORE_PERIOD_NS)
+endif
+
 # Run the four-state reset bench on an RTL tree
 # Registers and memories start at X, so no -initreg, --x-initial or two-state option may be added.
 # $(1) is the folder that holds rtl/, $(2) the output folder.
 define fourstate_run
 	@test -n "$(PDK_ROOT)" || { echo "fourstate: PDK_ROOT is not set"; exit 1; }
 	@mkdir -p $(2)
-	@printf '%s\n' +define+FUNCTIONAL $(SRAM_MODELS) $(CELL_MODELS) $(addprefix $(1)/,$(RTL_FILES)) tests/fourstate_tb.sv > $(2)/files.f
+	@printf '%s\n' $(FOURSTATE_DEFINES) $(SRAM_MODELS) $(CELL_MODELS) $(addprefix $(1)/,$(RTL_FILES)) tests/fourstate_tb.sv > $(2)/files.f
 	@echo "fourstate: simulating $(addprefix $(1)/,$(RTL_FOLDERS)) in four states, log in $(2)/sim.log"
 	@start=$$(date +%s); \
 	$(SIM) -f $(2)/files.f --top fourstate_tb --seed 1 > $(2)/sim.log 2>&1; \
@@ -140,12 +148,26 @@ endef
 # Unit testbenches of the queue, the multiply-add and the lane
 UNIT_DIR = $(CHECKS_DIR)/unit
 
+# Unit file lists of the design
+# The speed grade's multiply-add is tested with its bias-high rounding too, and its lane with its own
+# multiply-add and the derivative's memory wrapper and SRAM.
+UNIT_BOOTH_LIST = tests/unit/booth_mul_add.f
+UNIT_LANE_LIST = tests/unit/update_lane.f
+ifeq ($(VARIANT),140)
+UNIT_BOOTH_LIST = tests/unit/booth_mul_add_140.f
+UNIT_LANE_LIST = $(UNIT_DIR)/update_lane_140.f
+endif
+
 .PHONY: unit
 unit:
 	@mkdir -p $(UNIT_DIR)
+ifeq ($(VARIANT),140)
+	@sed -e 's|^rtl/booth_mul_add\.v|rtl_140/booth_mul_add.v|' -e 's|^rtl/voxel_sram\.v|rtl_lp/voxel_sram.v|' \
+		-e 's|RM_IHPSG13_1P_512x64_c2_bm_bist\.v|$(SRAM_MASTER).v|' tests/unit/update_lane.f > $(UNIT_LANE_LIST)
+endif
 	$(call unit_run,tests/unit/bank_queue.f,bank_queue_tb,$(UNIT_DIR)/bank_queue.log)
-	$(call unit_run,tests/unit/booth_mul_add.f,booth_mul_add_tb,$(UNIT_DIR)/booth_mul_add.log)
-	$(call unit_run,tests/unit/update_lane.f,update_lane_tb,$(UNIT_DIR)/update_lane.log)
+	$(call unit_run,$(UNIT_BOOTH_LIST),booth_mul_add_tb,$(UNIT_DIR)/booth_mul_add.log)
+	$(call unit_run,$(UNIT_LANE_LIST),update_lane_tb,$(UNIT_DIR)/update_lane.log)
 
 .PHONY: bench-bad bench_bad_run
 
@@ -156,7 +178,7 @@ define bench_run
 	@mkdir -p $(2)
 	@printf '%s\n' +define+FUNCTIONAL -I. $(SRAM_MODELS) $(CELL_MODELS) $(addprefix $(1)/,$(RTL_FILES)) tb/almada_tsdf_tb.sv > $(2)/files.f
 	@echo "bench: test $(3) on $(addprefix $(1)/,$(RTL_FOLDERS)), log in $(2)/sim.log"
-	@$(SIM) -f $(2)/files.f --top almada_tsdf_tb --seed 1 --threads 1 +test=$(3) +period_ns=8.333 > $(2)/sim.log 2>&1; \
+	@$(SIM) -f $(2)/files.f --top almada_tsdf_tb --seed 1 --threads 1 +test=$(3) +period_ns=$(CORE_PERIOD_NS) > $(2)/sim.log 2>&1; \
 	status=$$?; \
 	grep -E '^BENCH' $(2)/sim.log | head -8; \
 	grep -q '^BENCH PASS' $(2)/sim.log && [ $$status -eq 0 ]

@@ -18,11 +18,12 @@ RELEASE_1_2 = ca97655261dc62516f706cf6a20012faebfb530e
 
 SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
 
-# Folders of the design's RTL files: rtl, and rtl_lp for the derivative
+# Folders of the design's RTL files: rtl, with rtl_lp for the derivative and rtl_lp and rtl_140 for
+# its speed grade
 RTL_FOLDERS = $(sort $(patsubst %/,%,$(dir $(RTL_FILES))))
 
 .PHONY: all test ci model-test cycle-match cycle-match-bad cycle-match-lp cycle-match-lp-bad loop-paths congestion-map check-floorplan-pairs-bad bench signoff help check-placed check-placed-bad \
-	antenna-strict antenna-strict-a antenna-strict-b antenna-strict-bad
+	antenna-strict antenna-strict-a antenna-strict-b antenna-strict-bad cycle-match-140 cycle-match-140-bad lef-compare lef-compare-bad
 
 all: place
 
@@ -39,10 +40,14 @@ bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD_DIR)/signoff_bench
 
 # Lockstep run of the first release against the current RTL
-# The derivative is matched against release 1.2 instead (cycle-match-lp).
+# The derivative and its speed grade are matched against release 1.2 instead (cycle-match-lp and
+# cycle-match-140).
 ifeq ($(VARIANT),lp)
 cycle-match: cycle-match-lp
 cycle-match-bad: cycle-match-lp-bad
+else ifeq ($(VARIANT),140)
+cycle-match: cycle-match-140
+cycle-match-bad: cycle-match-140-bad
 else
 cycle-match:
 	python3 scripts/cycle_match.py --first $(FIRST_RELEASE) --out $(BUILD_DIR)/cycle_match --jobs $(THREADS)
@@ -85,6 +90,33 @@ cycle-match-lp-bad:
 		echo "cycle-match-lp-bad: the cycle match did not report a cycle mismatch"; exit 1; \
 	fi
 
+# Lockstep run of release 1.2 against the speed grade, in revisions A and B
+# Both revisions run even when the first fails. The speed grade's multiply-add already rounds to
+# nearest while round_bias is high, so its revision B patch only ties the bias, and the copy of
+# release 1.2 takes that release's whole revision B patch.
+CYCLE_MATCH_140_DIR = build/140/cycle_match
+cycle-match-140:
+	@mkdir -p $(CYCLE_MATCH_140_DIR)
+	@status=0; \
+	python3 scripts/cycle_match.py --first $(RELEASE_1_2) --design design_140.json --out $(CYCLE_MATCH_140_DIR)/a \
+		--jobs $(THREADS) || status=1; \
+	python3 scripts/cycle_match.py --first $(RELEASE_1_2) --design design_140.json --out $(CYCLE_MATCH_140_DIR)/b \
+		--jobs $(THREADS) --revision-b eco/revision_b_140.patch --revision-b-first eco/revision_b.patch || status=1; \
+	exit $$status
+
+# Show that the speed grade's cycle match finds the read-half select one edge late
+cycle-match-140-bad:
+	@mkdir -p $(CYCLE_MATCH_140_DIR)
+	@python3 scripts/cycle_match.py --first $(RELEASE_1_2) --design design_140.json --out $(CYCLE_MATCH_140_DIR)/bad \
+		--jobs $(THREADS) --patch tests/cases/cycle_match_late_half_select.patch > $(CYCLE_MATCH_140_DIR)/bad.log 2>&1; \
+	status=$$?; \
+	cat $(CYCLE_MATCH_140_DIR)/bad.log; \
+	if [ $$status -ne 0 ] && grep -q '^cycle-match: .*, cycle mismatch' $(CYCLE_MATCH_140_DIR)/bad.log; then \
+		echo "cycle-match-140-bad: the cycle match found the late half select as it must"; \
+	else \
+		echo "cycle-match-140-bad: the cycle match did not report a cycle mismatch"; exit 1; \
+	fi
+
 # Worst accept and lane loop paths of the placed design
 loop-paths: place
 	$(FLOW_ENV) $(PNR) scripts/loop_paths.tcl > $(FLOW_DIR)/loop_paths.log 2>&1; \
@@ -93,19 +125,57 @@ loop-paths: place
 	exit $$status
 
 # Show that the floorplan check finds a derivative's macro that faces away from its lane
-# The copy of the placed DEF turns bank 0's upper macro to face north.
+# The copy of the placed DEF turns bank 0's upper macro to face north. The speed grade keeps the
+# derivative's floorplan, so the same case serves it.
 .PHONY: check-floorplan-pairs-bad
 check-floorplan-pairs-bad:
-	@mkdir -p build/lp/floorplan_bad
+	@mkdir -p $(BUILD_DIR)/floorplan_bad
 	@sed '0,/memory_hi RM_IHPSG13_1P_256x48_c2_bm_bist + \(FIXED\|PLACED\|LOCKED\) ( \([0-9]*\) \([0-9]*\) ) N ;/s//memory_hi RM_IHPSG13_1P_256x48_c2_bm_bist + \1 ( \2 \3 ) FS ;/' \
-		build/lp/flow/6_place.def > build/lp/floorplan_bad/6_place.def
-	@if python3 scripts/check_floorplan.py --floorplan build/lp/flow/1_floorplan.def --placed build/lp/floorplan_bad/6_place.def \
-			> build/lp/floorplan_bad/check.log 2>&1; then \
+		$(FLOW_DIR)/6_place.def > $(BUILD_DIR)/floorplan_bad/6_place.def
+	@if python3 scripts/check_floorplan.py --floorplan $(FLOW_DIR)/1_floorplan.def --placed $(BUILD_DIR)/floorplan_bad/6_place.def \
+			> $(BUILD_DIR)/floorplan_bad/check.log 2>&1; then \
 		echo "check-floorplan-pairs-bad: the check passed a macro that faces away from its lane"; exit 1; \
-	elif grep -q '^FAIL: column at x .* faces FS FS N FS' build/lp/floorplan_bad/check.log; then \
+	elif grep -q '^FAIL: column at x .* faces FS FS N FS' $(BUILD_DIR)/floorplan_bad/check.log; then \
 		echo "check-floorplan-pairs-bad: the check failed on the turned macro, as it must"; \
 	else \
-		cat build/lp/floorplan_bad/check.log; echo "check-floorplan-pairs-bad: the check failed, but not on the turned macro"; exit 1; \
+		cat $(BUILD_DIR)/floorplan_bad/check.log; echo "check-floorplan-pairs-bad: the check failed, but not on the turned macro"; exit 1; \
+	fi
+
+# Outline and pins of the derivative's delivered abstract
+# runs/pins_1.3.tsv was written by scripts/lef_pins.py from revision A's almada_tsdf_lp.lef of
+# release 1.3. The speed grade must keep them, so that a chip can take either part in the same
+# place, and the derivative's own views must still match them.
+LEF_PINS_TABLE = runs/pins_1.3.tsv
+
+# Compare both revisions' abstracts with the derivative's outline and pins, apart from the cell name
+# Both revisions are compared even when the first differs.
+lef-compare:
+ifeq ($(filter lp 140,$(VARIANT)),)
+	@echo "lef-compare: VARIANT is '$(VARIANT)', and only lp and 140 have the derivative's pins"; exit 1
+endif
+	@status=0; \
+	python3 scripts/lef_pins.py compare $(VIEWS_DIR)/$(VIEW_CELL).lef $(LEF_PINS_TABLE) || status=1; \
+	python3 scripts/lef_pins.py compare $(ECO_B_VIEWS)/$(VIEW_CELL).lef $(LEF_PINS_TABLE) || status=1; \
+	exit $$status
+
+# Show that the comparison finds a pin moved by one track
+# The copy of revision A's abstract moves brk_in_data[0], a north pin on Metal4, east by that
+# layer's pitch of 0.48 um.
+LEF_BAD_DIR = $(BUILD_DIR)/lef_compare_bad
+lef-compare-bad:
+ifeq ($(filter lp 140,$(VARIANT)),)
+	@echo "lef-compare-bad: VARIANT is '$(VARIANT)', and only lp and 140 have the derivative's pins"; exit 1
+endif
+	@mkdir -p $(LEF_BAD_DIR)
+	@awk '$$1 == "PIN" { pin = $$2 } pin == "brk_in_data[0]" && $$1 == "RECT" && !moved { $$2 = sprintf("%.3f", $$2 + 0.48); $$4 = sprintf("%.3f", $$4 + 0.48); moved = 1 } { print }' \
+		$(VIEWS_DIR)/$(VIEW_CELL).lef > $(LEF_BAD_DIR)/$(VIEW_CELL).lef
+	@if python3 scripts/lef_pins.py compare $(LEF_BAD_DIR)/$(VIEW_CELL).lef $(LEF_PINS_TABLE) > $(LEF_BAD_DIR)/compare.log 2>&1; then \
+		cat $(LEF_BAD_DIR)/compare.log; echo "lef-compare-bad: the comparison passed a moved pin"; exit 1; \
+	elif grep -q '^lef_pins: pin brk_in_data\[0\] ' $(LEF_BAD_DIR)/compare.log; then \
+		grep '^lef_pins: \(pin brk_in_data\[0\] \|FAIL\)' $(LEF_BAD_DIR)/compare.log; \
+		echo "lef-compare-bad: the comparison failed on the moved pin, as it must"; \
+	else \
+		cat $(LEF_BAD_DIR)/compare.log; echo "lef-compare-bad: the comparison failed, but not on the moved pin"; exit 1; \
 	fi
 
 # Routing congestion map of the placed design, with the macros outlined
@@ -159,6 +229,10 @@ help:
 	@echo "make cycle-match-bad  the cycle match on a deliberately late ready"
 	@echo "make cycle-match-lp  release 1.2 against the low-power derivative, revisions A and B"
 	@echo "make cycle-match-lp-bad  the derivative's cycle match on a read-half select one edge late"
+	@echo "make cycle-match-140  release 1.2 against the speed grade, revisions A and B (make cycle-match VARIANT=140)"
+	@echo "make cycle-match-140-bad  the speed grade's cycle match on a read-half select one edge late"
+	@echo "make lef-compare  both abstracts against the derivative's outline and pins (VARIANT=140 or lp)"
+	@echo "make lef-compare-bad  the pin comparison on an abstract with a pin moved by one track, which must fail"
 	@echo "make bench-bad     the apply test on a page acknowledge that drops a pending apply"
 	@echo "make loop-paths   worst accept and lane loop paths after placement"
 	@echo "make place        synthesis through detailed placement"

@@ -6,14 +6,22 @@ ECO_B_BUDGET = 400
 
 .PHONY: eco-b-density eco-b-views eco-b-rtl eco-b-synth eco-b-test eco-b eco-b-count eco-b-count-bad eco-b-gds eco-b-equiv eco-b-signoff
 
+# Revision B patch of the design
+# The speed grade's multiply-add already rounds a tie to nearest while round_bias is high, so its
+# patch only ties the bias high and sets the revision register.
+ECO_B_PATCH = eco/revision_b.patch
+ifeq ($(VARIANT),140)
+ECO_B_PATCH = eco/revision_b_140.patch
+endif
+
 # Copy the frozen RTL and apply the revision B patch
-# Every folder of the design's files is copied, so the derivative's copy holds rtl_lp too. The
-# design description of the copy is written beside it for sign-off.
+# Every folder of the design's files is copied, so the derivative's copy holds rtl_lp too, and the
+# speed grade's also rtl_140. The design description of the copy is written beside it for sign-off.
 eco-b-rtl:
 	@rm -rf $(ECO_B_RTL)
 	@mkdir -p $(ECO_B_RTL)
 	cp -r $(RTL_FOLDERS) $(ECO_B_RTL)/
-	patch -p1 -d $(ECO_B_RTL) < eco/revision_b.patch
+	patch -p1 -d $(ECO_B_RTL) < $(ECO_B_PATCH)
 	@printf '%s\n' $(addprefix $(ECO_B_RTL)/,$(RTL_FILES)) > $(ECO_B_DIR)/rtl_b_files.f
 	python3 eco/design_b.py $(ECO_B_RTL) $(ECO_B_DIR)/design_b.json --design $(DESIGN_JSON)
 
@@ -24,10 +32,14 @@ eco-b-synth: eco-b-rtl
 	@grep "^logic cells" $(ECO_B_DIR)/synth/synth.log
 
 # Run the lane unit test on the patched RTL with the revision B expectations
-# The derivative's lane takes its own memory wrapper and SRAM model.
+# The derivative's lane takes its own memory wrapper and SRAM model, and the speed grade's lane
+# takes these and its own multiply-add.
 UNIT_LANE_SED = -e 's|^rtl/|$(ECO_B_RTL)/rtl/|' -e 's|RM_IHPSG13_1P_512x64_c2_bm_bist\.v|$(SRAM_MASTER).v|'
-ifeq ($(VARIANT),lp)
+ifneq ($(filter lp 140,$(VARIANT)),)
 UNIT_LANE_SED += -e 's|/rtl/voxel_sram\.v|/rtl_lp/voxel_sram.v|'
+endif
+ifeq ($(VARIANT),140)
+UNIT_LANE_SED += -e 's|/rtl/booth_mul_add\.v|/rtl_140/booth_mul_add.v|'
 endif
 eco-b-test: eco-b-rtl
 	@{ echo '+define+REVISION_B'; sed $(UNIT_LANE_SED) tests/unit/update_lane.f; } > $(ECO_B_DIR)/update_lane_b.f

@@ -1,8 +1,4 @@
 // Voxel memory wrapper of the low-power derivative
-// The 512 words are two 256x48 macros. Address bit 8 chooses the half, and only the addressed macro
-// is enabled, so an access draws one small macro's energy. A macro holds its read data until its own
-// next read, while the other half may be written meanwhile, so the read data come from the half that
-// was read, as address bit 8 was at the read.
 module voxel_sram (
     input         clk,
     input         enable,
@@ -13,6 +9,9 @@ module voxel_sram (
     output [47:0] read_data
 );
 
+    // Enable only the addressed half
+    // The 512 words are two 256x48 macros, and address bit 8 chooses one, so an access draws one
+    // small macro's energy.
     wire       upper = address[8];
     wire [1:0] half_enable = {enable & upper, enable & ~upper};
 
@@ -39,6 +38,9 @@ module voxel_sram (
         end
     end
 
+    // Take the read data from the half that was read
+    // A macro holds its read data until its own next read, and the other half may be written
+    // meanwhile.
     wire [47:0] macro_read_data = read_upper ? upper_read_data : lower_read_data;
 
     generate

@@ -44,13 +44,22 @@ lp_function_b() {
     signoff_partial signoff/almada_tsdf_lp_b.toml build/lp/signoff_ci_b "$@"
 }
 
+# Check the speed grade's revision B on its patched RTL
+function_140_b() {
+    make VARIANT=140 eco-b-rtl || return 1
+    signoff_partial signoff/almada_tsdf_140_b.toml build/140/signoff_ci_b "$@"
+}
+
 mkdir -p build/ci
 
 check model make model-test
 check unit make unit
+check unit-140 make unit VARIANT=140
 check function signoff_partial signoff/almada_tsdf.toml build/signoff_ci --only lock,design,bench,coverage,mutants
 check lp-function signoff_partial signoff/almada_tsdf_lp.toml build/lp/signoff_ci --only lock,design,bench,coverage,mutants
 check lp-function-b lp_function_b --only lock,design,bench,coverage,mutants
+check 140-function signoff_partial signoff/almada_tsdf_140.toml build/140/signoff_ci --only lock,design,bench,coverage,mutants
+check 140-function-b function_140_b --only lock,design,bench,coverage,mutants
 check flow make place
 check placed make check-placed
 check placed-bad make check-placed-bad

@@ -116,7 +116,11 @@ def main():
     parser.add_argument("--patch", help="patch applied to the current RTL's copy only, with paths as in the repository")
     parser.add_argument("--revision-b", metavar="PATCH",
                         help="revision B patch, applied to both copies, with the bench told to expect revision B")
+    parser.add_argument("--revision-b-first", metavar="PATCH",
+                        help="revision B patch of the reference copy, where it differs from the current copy's")
     args = parser.parse_args()
+    if args.revision_b_first and not args.revision_b:
+        parser.error("--revision-b-first needs --revision-b")
 
     out = (ROOT / args.out).resolve()
     shutil.rmtree(out, ignore_errors=True)
@@ -148,10 +152,17 @@ def main():
 
     # patch both copies to revision B
     # The bench's revision B settings come from the same description that revision B's sign-off reads.
+    # A design whose RTL already holds part of the change has a patch of its own, and the reference
+    # copy then takes its release's patch.
     bench = design["bench"]
     if args.revision_b:
-        print(f"cycle-match: applying {args.revision_b} to both copies", flush=True)
-        apply_patch(args.revision_b, first_tree, out / "revision_b_first.log")
+        first_patch = args.revision_b_first or args.revision_b
+        if first_patch == args.revision_b:
+            print(f"cycle-match: applying {args.revision_b} to both copies", flush=True)
+        else:
+            print(f"cycle-match: applying {first_patch} to the reference copy and {args.revision_b} to the current copy",
+                  flush=True)
+        apply_patch(first_patch, first_tree, out / "revision_b_first.log")
         apply_patch(args.revision_b, tree, out / "revision_b_current.log")
         if run(["python3", "eco/design_b.py", tree, out / "design_b.json", "--design", args.design],
                out / "design_b.log"):

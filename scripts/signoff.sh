@@ -7,12 +7,14 @@ cd "$(dirname "$0")/.."
 THREADS=${THREADS:-8}
 SIGNOFF_JOBS=${SIGNOFF_JOBS:-7}
 
-# Choose the design: release 1.2's, or the low-power derivative with VARIANT=lp
+# Choose the design: release 1.2's, the low-power derivative with VARIANT=lp, or its 140 MHz speed
+# grade with VARIANT=140
 VARIANT=${VARIANT:-}
 case "$VARIANT" in
     "") build=build; name=almada_tsdf; cell=almada_tsdf ;;
     lp) build=build/lp; name=almada_tsdf_lp; cell=almada_tsdf_lp ;;
-    *) echo "signoff: VARIANT is '$VARIANT', and must be empty or lp"; exit 2 ;;
+    140) build=build/140; name=almada_tsdf_140; cell=almada_tsdf_140 ;;
+    *) echo "signoff: VARIANT is '$VARIANT', and must be empty, lp or 140"; exit 2 ;;
 esac
 passed=0
 failed=0
@@ -132,13 +134,20 @@ step clock-report make clock-report THREADS="$THREADS" VARIANT="$VARIANT" CLOCK_
 step scan-shift make scan-shift THREADS="$THREADS" VARIANT="$VARIANT"
 step four-state make fourstate VARIANT="$VARIANT"
 floorplan_bad=check-floorplan-bad
-[ "$VARIANT" = lp ] && floorplan_bad=check-floorplan-pairs-bad
+case "$VARIANT" in
+    lp|140) floorplan_bad=check-floorplan-pairs-bad ;;
+esac
 step floorplan make check-floorplan "$floorplan_bad" THREADS="$THREADS" VARIANT="$VARIANT"
 step cycle-match make cycle-match THREADS="$THREADS" VARIANT="$VARIANT"
 
 # Check the hand-off views and the timing models of both revisions
 step views-bad make check-views-bad eco-b-check-views-bad THREADS="$THREADS" VARIANT="$VARIANT"
 step model-compare make model-compare eco-b-model-compare THREADS="$THREADS" VARIANT="$VARIANT"
+
+# Compare the speed grade's abstracts with the derivative's outline and pins
+if [ "$VARIANT" = 140 ]; then
+    step lef-compare make lef-compare lef-compare-bad VARIANT="$VARIANT"
+fi
 
 # Compare the flow's extraction with sign-off's on both layouts
 step correlation-a make correlation THREADS="$THREADS" VARIANT="$VARIANT" CORRELATION_DIR=$build/correlation/a CORRELATION_SPEF_DIR=$build/signoff/$name/parasitics

@@ -1,7 +1,7 @@
 # Almada-TSDF low-power derivative, revision B sign-off with the kit's whole DRC deck
 # Revision B's configuration with the extra rules and the density rules turned on, for a drc run of
 # its own:
-#   signoff run signoff/almada_tsdf_b_deck.toml --only drc --out build/lp/signoff_deck_b
+#   signoff run signoff/almada_tsdf_lp_b_deck.toml --only drc --out build/lp/signoff_deck_b
 # The density rules stay out of the main configuration, because the deck's global minimum of
 # TopMetal2 (TM2.c) can be met only at the chip, which owns that layer.
 include = "signoff/almada_tsdf_lp_b.toml"

@@ -4,7 +4,13 @@
 
 module fourstate_tb;
 
+  // Core clock period of the design
+  // The make recipe defines CORE_PERIOD_NS for a design that does not run at 8.333 ns.
+`ifdef CORE_PERIOD_NS
+  localparam real CORE_PERIOD = `CORE_PERIOD_NS;
+`else
   localparam real CORE_PERIOD = 8.333;
+`endif
   localparam int RESET_CYCLES = 8;
   localparam int RUN_CYCLES = 300;
 

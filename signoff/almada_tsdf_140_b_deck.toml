@@ -1,0 +1,12 @@
+# Almada-TSDF 140 MHz speed grade, revision B sign-off with the kit's whole DRC deck
+# Revision B's configuration with the extra rules and the density rules turned on, for a drc run of
+# its own:
+#   signoff run signoff/almada_tsdf_140_b_deck.toml --only drc --out build/140/signoff_deck_b
+# The density rules stay out of the main configuration, because the deck's global minimum of
+# TopMetal2 (TM2.c) can be met only at the chip, which owns that layer.
+include = "signoff/almada_tsdf_140_b.toml"
+name = "almada_tsdf_140_b_deck"
+
+[decks]
+extra_rules = true
+density = true

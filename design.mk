@@ -31,6 +31,7 @@ SIGNOFF_NAME = almada_tsdf_140
 DESIGN_MANIFEST = runs/manifest_1.4.tsv
 DOC_PICTURE = doc/layout_140.png
 CORE_PERIOD_NS = 7.142
+export FLOW_CORE_SIZE = 2546.40 1591.38
 else
 $(error VARIANT is "$(VARIANT)", and must be empty, lp or 140)
 endif

@@ -37,6 +37,12 @@ foreach inst [$block getInsts] {
 set core_area [expr {$cell_area / $core_utilization}]
 set core_height [expr {round(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
 set core_width [expr {round($core_height * $core_aspect / $site_width) * $site_width}]
+
+# Keep a fixed core where the design asks for one
+# The speed grade takes the low-power derivative's core, so that it keeps its outline and pins.
+if {[info exists ::env(FLOW_CORE_SIZE)]} {
+    lassign $::env(FLOW_CORE_SIZE) core_width core_height
+}
 puts [format "floorplan: cells and macros %.0f um2, core %.2f x %.2f um" $cell_area $core_width $core_height]
 
 # Make the die and rows

@@ -425,4 +425,9 @@ proc repair_revision_b_setup {args} {
         $net setDoNotTouch [lindex $kept 1]
     }
     puts "repair_revision_b_setup: biases tied low again"
+
+    # Repair the limits again
+    # In the speed grade's first layout an SRAM address pin ended 0.038 ns over its slew limit at
+    # the slow corner after both passes, so the limits are repaired once more after the second.
+    repair_design -slew_margin $::route_slew_margin
 }

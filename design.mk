@@ -31,7 +31,11 @@ SIGNOFF_NAME = almada_tsdf_140
 DESIGN_MANIFEST = runs/manifest_1.4.tsv
 DOC_PICTURE = doc/layout_140.png
 CORE_PERIOD_NS = 7.142
+# Keep the derivative's core, and keep the fill out of the guarded nets' shadow on the neighbouring
+# metal layers only. At 7.142 ns three times as many nets are guarded as in the derivative, and
+# their shadow on every layer left TopMetal1 at 23.7%, under the kit's 25%.
 export FLOW_CORE_SIZE = 2546.40 1591.38
+FILL_ARGS = --shadow-layers 1
 else
 $(error VARIANT is "$(VARIANT)", and must be empty, lp or 140)
 endif

@@ -209,3 +209,62 @@ records of release 1.2 and the macros' Liberty and LEF files.
      - Release 1.2's revision A is measured again in a run of release 1.3.
      - run 34 (sign-off's power on the rebuilt release 1.2 revision A); the
        integration notes' power table names a run for each figure
+
+Speed grade of 140 MHz
+----------------------
+
+The plan of the speed grade (the low-power derivative at 7.142 ns) was reviewed
+once, by reading the plan, the derivative's records of runs 38 and 39, the lane,
+the multiply-add, the brick engine, revision B's patch, the constraints and the
+locked testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Moving 0.8 ns of revision B's stage B into stage A puts stage A at
+       7.436 ns in both revisions, since revision B is metal-only and stage A
+       has only 0.506 ns of room.
+     - high
+     - The specification budgets each stage with a design margin of 0.1 ns, so
+       stage A takes at most 0.351 ns and at least 0.604 ns must leave stage B
+       from the rounding itself (*Stage budgets*). The tie test comes from the
+       operands and the sign selects last, in revision A's RTL, and revision B
+       only ties the bias high (*Rounding in the speed grade*).
+     - runs 40 to 42 (both stages of both revisions at placement, revision B
+       with the bias tied high), and both stages' slack in both revisions'
+       sign-off (run 44)
+   * - S2
+     - The budget table's rows are sign-off's, without fill. The grounded-fill
+       bound costs another 0.055 ns, so a layout closed to the table would fail
+       it.
+     - high
+     - The specification's table counts the fill on every row.
+     - ``make fill-timing`` and ``make eco-b-fill-timing`` on the speed grade's
+       layouts in its ``make signoff`` (run 44) and release run
+   * - S3
+     - The draft limits carried no bound on power, so a layout at 88 mW would
+       pass.
+     - medium
+     - Both locked limits files hold a goal of ``power_mw`` at most 86.2.
+     - sign-off's ``goals`` in both revisions (run 44)
+   * - S4
+     - With an old weight of 2 and a new one of 1, old -2731 with new 5461 is
+       exactly -0.5 (revision B: -1) and -2730 with 5462 exactly +0.5 (revision
+       B: +1), with the same operand signs, difference, factor and weights, so a
+       tie test whose sign comes from an earlier signal rounds one of them
+       wrong.
+     - medium
+     - The sign comes from the integer columns through a prefix tree of its
+       own. Only the test for an exact half comes from the operands, which fix
+       it exactly.
+     - both cases in the lane's unit test (``make unit VARIANT=140``,
+       ``make eco-b-test VARIANT=140``), which fails on a revision B that
+       takes the sign from the old distance; the cycle match of both
+       revisions against release 1.2 (``make cycle-match VARIANT=140``)

@@ -645,6 +645,131 @@ The grid is the same. The macros' Metal4 supply strips (the shortest, VDD!, is
 orientation. The run record *First placement, low-power derivative* compares the
 first placement with this derivation.
 
+Speed grade of 140 MHz
+----------------------
+
+The speed grade is the low-power derivative closed at 140 MHz: ``clk_core`` at
+7.142 ns and ``clk_reg`` at 14.284 ns, with the same ports, registers, memories,
+behaviour, outline and pin positions, so that a chip can take either part in the
+same place. The port budgets stay in nanoseconds (points 3.3, brick 3.75 and
+AXI4-Lite 8.3 ns), since the hub and the bridge keep their own delays. Build it
+with ``make VARIANT=140``. Its views carry the cell name ``almada_tsdf_140``, and
+the constraints take the core period from ``CORE_PERIOD_NS``.
+
+Stage budgets
+~~~~~~~~~~~~~
+
+The table takes each group's shortest closing period in the derivative's
+sign-off (run 38, the period less its setup slack at 8.333 ns) and adds the
+0.055 ns that the delivered fill costs (run 39's grounded-fill bound). The last
+column is the room at 7.142 ns, or the time that must be found, before a design
+margin of 0.1 ns on each stage at placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Revision A with fill
+     - Revision B with fill
+     - At 7.142 ns
+   * - Brick engine's page flag to the far banks' SRAM data
+     - 7.356 ns
+     - 
+     - A: 0.214 ns short
+   * - Lane stage B to the forwarding register
+     - 6.958 ns
+     - 7.997 ns
+     - A: 0.184 ns room; B: 0.855 ns short
+   * - Lane stage B to the SRAM data
+     - 6.866 ns
+     - 7.953 ns
+     - A: 0.276 ns room; B: 0.811 ns short
+   * - Lane stage A
+     - 6.691 ns
+     - 6.691 ns
+     - 0.451 ns room
+   * - SRAM read
+     - 6.594 ns
+     - 6.595 ns
+     - 0.547 ns room
+   * - Input ports
+     - 6.751 ns
+     - 6.752 ns
+     - 0.390 ns room
+   * - Output ports
+     - 6.659 ns
+     - 6.659 ns
+     - 0.483 ns room
+   * - Accept loop
+     - 5.924 ns
+     - 5.924 ns
+     - 1.218 ns room
+
+Revision B's two lane stages take 6.691 + 7.997 = 14.688 ns against two periods
+of 14.284 ns. Stage A is the same in both revisions, because revision B is
+metal-only, so with the margin it can take at most 0.351 ns from stage B, and at
+least 0.855 + 0.1 - 0.351 = 0.604 ns must leave stage B outright. Revision B's
+rounding costs 1.04 ns of stage B in the derivative (7.942 against 6.903 ns on the
+same path): the tie test starts from the compressor's rows, its select waits for
+the integer sum's sign, and both are built after routing from spare cells of the
+smallest drive.
+
+Rounding in the speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The speed grade's multiply-add holds revision B's rounding in revision A, switched
+by the bias tie. With the bias low it truncates, as revision A must. Revision B
+only ties the bias high, so its stage B is revision A's stage B with the tie path
+live, and it keeps every cell, size and place that revision A's layout gave it.
+
+- The tie test comes from the operands. The fraction columns hold the product's
+  low 15 bits, and they are exactly one half when the two operands' lowest set
+  bits lie 14 columns apart in total: with the difference 2^s x d and the factor
+  2^t x f, d and f odd, the product is 2^(s+t) x df with df odd. The test is a
+  one-hot of each operand's lowest set bit and an OR of 15 pairs, read from stage
+  B's registers, so it is ready long before the compressor's rows.
+- The integer sum's sign comes from a prefix tree of its own over the integer
+  columns, in four levels, beside the two adders.
+- The sign chooses, in one gate, between the two early selects: the fraction's
+  carry for a negative sum, and the carry or the tie for any other. That select
+  then drives the result's multiplexer between the integer sum and the sum plus
+  one. Forming both rounded results and letting the sign choose between them
+  last gave the same timing but 32 more multiplexers a lane, which took the
+  starting utilization in the derivative's core to 52.6% (run 43).
+
+The sign still comes from the integer sum. With an old weight of 2 and a new
+weight of 1 (factor 10922, difference 8192), an old distance of -2731 with a new
+one of 5461 gives exactly -0.5, and -2730 with 5462 exactly +0.5. Both have the
+same operand signs, difference, factor and weights, so no earlier signal tells
+them apart. Revision B gives -1 and +1, and revision A -1 and 0. Both cases are
+in the lane's unit test.
+
+Revision A's low bias makes the tie path a constant to the timer, so the flow
+repairs setup a second time with every bias net on a temporary tie-high cell,
+and revision B's paths get the same repair as revision A's. Revision A pays one
+gate between the sign and the result's multiplexer, which its 0.184 ns of room
+takes.
+
+Brick engine's page flag
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine's page flag selects every lane's SRAM port, so in the derivative one
+register drove the data and address selects of all ten banks, through 2.3 ns of
+wire and small buffers from the spine's east third. The speed grade gives each
+bank a copy of the flag. Each copy starts on its own value, which equals the
+flag's at every edge, so it takes the same next value, and the layout places it
+by its own bank. No port sees a difference, and the testbench asserts that every
+copy follows the flag.
+
+The speed grade keeps the derivative's core of 2,546.40 x 1,591.38 um rather
+than sizing its own from its cells, which would be 4,286,426 um2 of die. Its
+synthesized cells and macros (2,124,348 um2) fill that core to 52.4%. Everything
+else is the derivative's: the outline of 2,606.88 x 1,629.18 um and
+its pins, the macro arrangement, scan and clock gating, the grid, fill, spares
+and revision B as a metal-only stepping. The power goal is 86.2 mW at the typical
+corner, the derivative's 70.35 mW scaled to 140 MHz with 5% added, so that the
+speed is not bought with wasted energy.
+
 Verification
 ------------
 

@@ -82,7 +82,7 @@ eco-b-gds: eco-b
 	$(call content_stage,$(ECO_B_DIR)/gds.stamp,flow/gds.py $(ECO_B_DIR)/eco_b.def,$(ECO_B_DIR)/almada_tsdf_b_unfilled.gds,\
 		$(GDS_PYTHON) flow/gds.py $(ECO_B_DIR)/eco_b.def $(ECO_B_DIR)/almada_tsdf_b_unfilled.gds > $(ECO_B_DIR)/gds.log 2>&1)
 	$(call content_stage,$(ECO_B_DIR)/fill.stamp,flow/fill.py $(ECO_B_DIR)/almada_tsdf_b_unfilled.gds $(ECO_B_DIR)/fill_guard_func.txt $(ECO_B_DIR)/fill_guard_shift.txt,$(ECO_B_DIR)/almada_tsdf_b.gds,\
-		$(GDS_PYTHON) flow/fill.py $(ECO_B_DIR)/almada_tsdf_b_unfilled.gds $(ECO_B_DIR)/almada_tsdf_b.gds --guard $(ECO_B_DIR)/fill_guard_func.txt --guard $(ECO_B_DIR)/fill_guard_shift.txt > $(ECO_B_DIR)/fill.log 2>&1)
+		$(GDS_PYTHON) flow/fill.py $(ECO_B_DIR)/almada_tsdf_b_unfilled.gds $(ECO_B_DIR)/almada_tsdf_b.gds --guard $(ECO_B_DIR)/fill_guard_func.txt --guard $(ECO_B_DIR)/fill_guard_shift.txt$(if $(FILL_ARGS), $(FILL_ARGS)) > $(ECO_B_DIR)/fill.log 2>&1)
 	@grep '^fill: ' $(ECO_B_DIR)/fill.log | tail -9
 
 # Layer density of revision B's filled layout

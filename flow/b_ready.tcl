@@ -218,6 +218,9 @@ if {[llength $violators] > 0} {
     global_connect
 }
 
+# Route again the nets whose extracted wires fall apart
+route_split_nets $flow_dir/reports/ready_split 2
+
 # Check antennas and the routing rules
 set antennas [check_antennas -report_file $flow_dir/reports/ready_antennas.rpt]
 puts "b_ready: $antennas antenna violations"

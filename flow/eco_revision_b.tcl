@@ -88,6 +88,9 @@ if {$changed > 0 || [dict size $masters] != [llength [$block getInsts]]} {
 }
 puts "eco_b: no cell added, removed, sized or moved"
 
+# Route again the nets whose extracted wires fall apart
+route_split_nets $eco_dir/reports/eco_split 2 1
+
 # Check antennas and the routing rules
 set antennas [check_antennas -report_file $eco_dir/reports/eco_antennas.rpt]
 puts "eco_b: $antennas antenna violations"

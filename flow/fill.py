@@ -140,7 +140,7 @@ def read_guards(files, dbu):
     return guards, nets
 
 
-def fillable_regions(layout, top, cells, macros, guards):
+def fillable_regions(layout, top, cells, macros, guards, shadow_layers=None):
     """Return, for each layer, where filler may go, clipped to tiles that keep half a space apart."""
     dbu = layout.dbu
     chip = top.bbox()
@@ -192,6 +192,8 @@ def fillable_regions(layout, top, cells, macros, guards):
         if name in guards:
             for other in GUARDED_LAYERS:
                 if guards[other].is_empty():
+                    continue
+                if shadow_layers is not None and abs(GUARDED_LAYERS.index(other) - GUARDED_LAYERS.index(name)) > shadow_layers:
                     continue
                 distance = GUARD_SAME_LAYER if other == name else GUARD_SHADOW
                 terms.append(f"guard_{other}.sized({micrometres(distance, dbu)})")
@@ -247,6 +249,9 @@ def main():
     parser.add_argument("--metal-keepout", type=float, metavar="UM",
                         help="one distance from the wires for Metal1 to Metal5, in place of each layer's own; with "
                              "0.42 and no --guard, this is the fill of release 1.0, for comparison")
+    parser.add_argument("--shadow-layers", type=int, metavar="N",
+                        help="keep the filler out of the guarded nets' shadow only on the N metal layers above and "
+                             "below their own, instead of on every metal layer")
     arguments = parser.parse_args()
     if arguments.metal_keepout is not None:
         for index, fill in enumerate(FILLS):
@@ -273,7 +278,9 @@ def main():
     print(f"fill: {cells.count()} cell outlines, {macros.count()} macro outlines")
 
     # Find where each layer may take filler
-    regions = fillable_regions(layout, top, cells, macros, guards)
+    if arguments.shadow_layers is not None:
+        print(f"fill: the guarded nets' shadow keeps filler off {arguments.shadow_layers} metal layers above and below theirs")
+    regions = fillable_regions(layout, top, cells, macros, guards, arguments.shadow_layers)
     print(f"fill: fill regions found in {time.time() - start:.0f} s")
 
     # Place the filler flat in the top cell

@@ -7,7 +7,7 @@ SDC_FILES = constraints/almada_tsdf.sdc
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_THREADS=$(THREADS) EXTRACT_COMMAND='$(EXTRACT)' \
 	FLOW_DESIGN=$(DESIGN_JSON) FLOW_SRAM=$(SRAM_MASTER) FLOW_VIEW_CELL=$(VIEW_CELL)
-FLOW_COMMON = flow/settings.tcl flow/eco_b_rewire.tcl flow/flow.mk tools/tools.mk design.mk
+FLOW_COMMON = flow/settings.tcl flow/eco_b_rewire.tcl flow/split_nets.py flow/flow.mk tools/tools.mk design.mk
 
 .PHONY: synth floorplan place route gds fill-timing density density-bad manifest correlation fill-timing views check-views-bad picture final-picture doc-picture clock-report check-floorplan check-floorplan-bad early FORCE
 
@@ -100,7 +100,7 @@ gds: route
 	$(call content_stage,$(FLOW_DIR)/gds.stamp,flow/gds.py $(FLOW_DIR)/$(FINAL_STAGE).def,$(FLOW_DIR)/almada_tsdf_unfilled.gds,\
 		$(GDS_PYTHON) flow/gds.py $(FLOW_DIR)/$(FINAL_STAGE).def $(FLOW_DIR)/almada_tsdf_unfilled.gds > $(FLOW_DIR)/gds.log 2>&1)
 	$(call content_stage,$(FLOW_DIR)/fill.stamp,flow/fill.py $(FLOW_DIR)/almada_tsdf_unfilled.gds $(FLOW_DIR)/fill_guard_func.txt $(FLOW_DIR)/fill_guard_shift.txt,$(FLOW_DIR)/almada_tsdf.gds,\
-		$(GDS_PYTHON) flow/fill.py $(FLOW_DIR)/almada_tsdf_unfilled.gds $(FLOW_DIR)/almada_tsdf.gds --guard $(FLOW_DIR)/fill_guard_func.txt --guard $(FLOW_DIR)/fill_guard_shift.txt > $(FLOW_DIR)/fill.log 2>&1)
+		$(GDS_PYTHON) flow/fill.py $(FLOW_DIR)/almada_tsdf_unfilled.gds $(FLOW_DIR)/almada_tsdf.gds --guard $(FLOW_DIR)/fill_guard_func.txt --guard $(FLOW_DIR)/fill_guard_shift.txt$(if $(FILL_ARGS), $(FILL_ARGS)) > $(FLOW_DIR)/fill.log 2>&1)
 	@grep '^fill: ' $(FLOW_DIR)/fill.log | tail -9
 
 # Layer density of the filled layout against the kit's limits

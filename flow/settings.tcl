@@ -431,3 +431,95 @@ proc repair_revision_b_setup {args} {
     # the slow corner after both passes, so the limits are repaired once more after the second.
     repair_design -slew_margin $::route_slew_margin
 }
+
+# Find the nets whose extracted wires fall apart
+# The extractor joins a net's wires only where they meet, so a net whose router tied two of its
+# trees together through a pin's shape alone comes out in pieces, and sign-off's parasitics check
+# fails it. Returns the nets of the database, from the SPEF of an extraction.
+proc split_nets {spef} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach line [split [exec python3 flow/split_nets.py $spef] "\n"] {
+        puts $line
+        if {[regexp {^split_nets: (\S+)$} $line -> name]} {
+            set net [$block findNet [string map {\\. .} $name]]
+            if {$net eq "NULL"} {
+                error "split_nets: no net $name in the database"
+            }
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+# Move the ties that drive split nets
+# Routed again in place, a tie's net came out split the same way: the router reached the tie's
+# output pin twice, and the extractor joins only one of the two. Each such tie moves $round sites
+# to the east, as legalization allows, with every other cell held.
+proc shift_split_ties {nets round} {
+    set block [ord::get_db_block]
+    set ties {}
+    foreach net $nets {
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal] && [string match sg13g2_tie* [[[$term getInst] getMaster] getName]]} {
+                lappend ties [$term getInst]
+            }
+        }
+    }
+    if {[llength $ties] == 0} {
+        return
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $ties $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set step [expr {round($::site_width * [$block getDbUnitsPerMicron])}]
+    foreach tie $ties {
+        lassign [$tie getLocation] x y
+        $tie setLocation [expr {$x + $round * $step}] $y
+        puts "shift_split_ties: [$tie getName] moved $round sites east"
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Route the nets whose extracted wires fall apart again, from scratch
+# Each round extracts the layout, takes the wires of the split nets away and routes them again.
+# $prefix names the extractions, and $rounds bounds the rounds. A metal-only ECO keeps its fill
+# cells in place ($fill_stays 1).
+proc route_split_nets {prefix rounds {fill_stays 0}} {
+    for {set round 1} {$round <= $rounds} {incr round} {
+        extract_routed ${prefix}_$round
+        set nets [split_nets ${prefix}_${round}_slow.spef]
+        if {[llength $nets] == 0} {
+            return 0
+        }
+        if {!$fill_stays} {
+            remove_fillers
+        }
+        if {!$fill_stays} {
+            shift_split_ties $nets $round
+        }
+        global_route -start_incremental
+        foreach net $nets {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        detailed_route -output_drc ${prefix}_${round}_drc.rpt -verbose 1
+        if {!$fill_stays} {
+            filler_placement $::fill_cells
+            global_connect
+        }
+    }
+    extract_routed ${prefix}_last
+    set nets [split_nets ${prefix}_last_slow.spef]
+    puts "route_split_nets: [llength $nets] nets still fall apart after $rounds rounds"
+    return [llength $nets]
+}

@@ -256,14 +256,12 @@ module booth_mul_add #(
 
     assign integer_negative = sum_row[TOTAL-1] ^ carry_row[TOTAL-1] ^ column_generate[(LEVELS+1)*LOW_COLUMNS-1];
 
-    // Round both ways and select on the sign last
-    // A negative sum rounds up on the carry alone, and any other on the carry or a tie. Both
-    // candidates wait only for the adders and the early selects, so the sign takes the last gate.
-    wire [OUT_WIDTH-1:0] result_if_negative;
-    wire [OUT_WIDTH-1:0] result_if_positive;
+    // Select on the sign, then round
+    // A negative sum rounds up on the carry alone, and any other on the carry or a tie. The sign
+    // chooses between the two early selects in one gate, ahead of the result's multiplexer.
+    wire round_up;
 
-    assign result_if_negative = fraction_carry ? integer_sum_plus_one : integer_sum;
-    assign result_if_positive = round_select ? integer_sum_plus_one : integer_sum;
-    assign result = integer_negative ? result_if_negative : result_if_positive;
+    assign round_up = integer_negative ? fraction_carry : round_select;
+    assign result = round_up ? integer_sum_plus_one : integer_sum;
 
 endmodule

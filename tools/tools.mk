@@ -3,7 +3,7 @@
 THREADS ?= 8
 
 # Synthesis
-SYNTH = FLOW_SRAM=$(SRAM_MASTER) gatesyn
+SYNTH = FLOW_SRAM=$(SRAM_MASTER)$(if $(SYNTH_PERIOD_NS), CORE_PERIOD_NS=$(SYNTH_PERIOD_NS)) gatesyn
 SYNTH_SCRIPT = tools/synth.tcl
 
 # Place and route

@@ -36,6 +36,11 @@ CORE_PERIOD_NS = 7.142
 # their shadow on every layer left TopMetal1 at 23.7%, under the kit's 25%.
 export FLOW_CORE_SIZE = 2546.40 1591.38
 FILL_ARGS = --shadow-layers 1
+# Time synthesis at 7.5 ns
+# Synthesized at 7.142 ns the cells and macros fill the derivative's core to 52.55%, above the
+# specification's starting utilization of 52%. At 7.5 ns they fill 52.36%, and the layout is still
+# repaired and signed off at 7.142 ns.
+SYNTH_PERIOD_NS = 7.5
 else
 $(error VARIANT is "$(VARIANT)", and must be empty, lp or 140)
 endif

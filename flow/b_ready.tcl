@@ -218,6 +218,64 @@ if {[llength $violators] > 0} {
     global_connect
 }
 
+# Buffer the input ports that repair left bare
+# Sign-off wants a buffer between each switching port and its logic. In the speed grade, repair
+# after the tree took rst_reg_n's port buffer away, so each such port gets a buffer beside its pin.
+set bare_nets {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [string match clk_* $name] ||
+        $name in {scan_en test_mode} || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    foreach term [[$bterm getNet] getITerms] {
+        if {[$term isInputSignal] && ![regexp {^sg13g2_(buf|dlygate)} [[[$term getInst] getMaster] getName]]} {
+            lappend bare_nets [$bterm getNet]
+            break
+        }
+    }
+}
+puts "b_ready: [llength $bare_nets] input ports meet logic without a buffer"
+if {[llength $bare_nets] > 0} {
+    remove_fillers
+    global_route -start_incremental
+    set before_ports [dict create]
+    foreach inst [$block getInsts] {
+        dict set before_ports [$inst getName] 1
+    }
+    foreach net $bare_nets {
+        set box [[lindex [$net getBTerms] 0] getBBox]
+        set location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
+        insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 -location $location \
+            -buffer_name port_buffer -net_name port_buffer_net
+        puts "b_ready: buffered the port of [$net getName]"
+    }
+    set locked {}
+    set added {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $before_ports [$inst getName]]} {
+            lappend added $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst $added {
+        foreach term [$inst getITerms] {
+            if {[$term getNet] ne "NULL" && ![[$term getNet] isSpecial]} {
+                touch [$term getNet]
+            }
+        }
+    }
+    route_touched ready_ports
+    filler_placement $fill_cells
+    global_connect
+}
+
 # Route again the nets whose extracted wires fall apart
 route_split_nets $flow_dir/reports/ready_split 2
 

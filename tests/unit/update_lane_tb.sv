@@ -289,6 +289,7 @@ module update_lane_tb;
         engine_write_word(14, {voxel(100, 0, 0), voxel(-200, 0, 0)});
         engine_write_word(15, {voxel(0, 0, 0), voxel(-2731, 2, 0)});
         engine_write_word(16, {voxel(-2730, 2, 0), voxel(0, 0, 0)});
+        engine_write_word(17, {voxel(0, 0, 0), voxel(100, 29, 0)});
         end_page();
 
         $display("page out 16 words and back to back reads");
@@ -336,6 +337,12 @@ module update_lane_tb;
         expect_distance("-2731 + 5461 at 1/3, tie at -0.5", 15, 0, -1, 3);
         expect_distance("-2730 + 5462 at 1/3, tie at +0.5", 16, 1, 0, 3);
 `endif
+        // Check a quarter that a tie test could take for a half
+        // Factor 3072 (new weight 3, old weight 29) has its lowest set bit in column 10 and the
+        // difference 24 in column 3, so the fraction is exactly 0.25 and both revisions round down.
+        add(make_entry(17, 0, 124, 3, 0), 2);
+        run_requests();
+        expect_distance("100 + 24 at 3/32, a quarter", 17, 0, 102, 32);
         read_distance(15, 0, negative_tie);
         read_distance(16, 1, positive_tie);
         end_page();

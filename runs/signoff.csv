@@ -17,6 +17,43 @@ almada_tsdf,setup_slack_ns,0.619547
 almada_tsdf,synth_cells,41541
 almada_tsdf,timed_endpoints,39860
 almada_tsdf,wire_length_um,3.35472e+06
+almada_tsdf_140,bench_cycles,14382
+almada_tsdf_140,bench_points_per_kcycle,583
+almada_tsdf_140,bench_repeat_updates_per_kcycle,500
+almada_tsdf_140,bench_workload_end_ns,56297
+almada_tsdf_140,bench_workload_start_ns,38927
+almada_tsdf_140,cell_area_um2,933538
+almada_tsdf_140,core_area_um2,4.05229e+06
+almada_tsdf_140,die_area_um2,4.24708e+06
+almada_tsdf_140,excepted_endpoints,8
+almada_tsdf_140,exceptions,7
+almada_tsdf_140,hold_slack_ns,0.044056
+almada_tsdf_140,max_delays_ns,21.426
+almada_tsdf_140,period_ns,7.142
+almada_tsdf_140,power_mw,83.2051
+almada_tsdf_140,setup_slack_ns,0.316409
+almada_tsdf_140,synth_cells,44329
+almada_tsdf_140,timed_endpoints,41120
+almada_tsdf_140,wire_length_um,3.57743e+06
+almada_tsdf_140_b,bench_cycles,14382
+almada_tsdf_140_b,bench_points_per_kcycle,583
+almada_tsdf_140_b,bench_repeat_updates_per_kcycle,500
+almada_tsdf_140_b,bench_workload_end_ns,56297
+almada_tsdf_140_b,bench_workload_start_ns,38927
+almada_tsdf_140_b,cell_area_um2,933538
+almada_tsdf_140_b,core_area_um2,4.05229e+06
+almada_tsdf_140_b,die_area_um2,4.24708e+06
+almada_tsdf_140_b,eco_instances,0
+almada_tsdf_140_b,excepted_endpoints,8
+almada_tsdf_140_b,exceptions,7
+almada_tsdf_140_b,hold_slack_ns,0.044063
+almada_tsdf_140_b,max_delays_ns,21.426
+almada_tsdf_140_b,period_ns,7.142
+almada_tsdf_140_b,power_mw,82.96
+almada_tsdf_140_b,setup_slack_ns,0.316409
+almada_tsdf_140_b,synth_cells,44198
+almada_tsdf_140_b,timed_endpoints,41120
+almada_tsdf_140_b,wire_length_um,3.57968e+06
 almada_tsdf_b,bench_cycles,14382
 almada_tsdf_b,bench_points_per_kcycle,583
 almada_tsdf_b,bench_repeat_updates_per_kcycle,500

@@ -239,7 +239,7 @@ locked testbench.
        only ties the bias high (*Rounding in the speed grade*).
      - runs 40 to 42 (both stages of both revisions at placement, revision B
        with the bias tied high), and both stages' slack in both revisions'
-       sign-off (run 44)
+       sign-off (run 46)
    * - S2
      - The budget table's rows are sign-off's, without fill. The grounded-fill
        bound costs another 0.055 ns, so a layout closed to the table would fail

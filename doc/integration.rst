@@ -175,6 +175,47 @@ but for the top cell's name, and ``signoff/pending`` lists the item. A chip flow
 that reads one design's LEF with the other's GDS or Liberty now finds no cell of
 that name.
 
+140 MHz speed grade
+-------------------
+
+Release 1.4 adds a speed grade of the low-power derivative for a chip that needs
+more points per second from the scanner head: the same block closed with
+``clk_core`` at 7.142 ns (140 MHz) and ``clk_reg`` at 14.284 ns (70 MHz). Ports,
+registers, memories, modes, port budgets in nanoseconds and behaviour are the
+derivative's, cycle for cycle, and so are the outline and every pin's name,
+layer, shape and place. A chip takes it in place of the derivative in the same
+footprint, with the same routes to its pins, and swaps the views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Low-power derivative
+     - 140 MHz speed grade
+   * - Cell name (LEF macro, Liberty cell, netlist module, GDS top cell, SPEF and SDC design)
+     - ``almada_tsdf_lp``
+     - ``almada_tsdf_140``
+   * - Footprint, pins and supply pins
+     - 2606.88 x 1629.18 um
+     - the same (``make lef-compare VARIANT=140`` against ``runs/pins_1.3.tsv``)
+   * - Clocks
+     - 8.333 and 16.666 ns
+     - 7.142 and 14.284 ns
+   * - Timing models
+     - ``almada_tsdf_lp_{slow,typ,fast}.lib`` at 120 MHz
+     - ``almada_tsdf_140_{slow,typ,fast}.lib`` at 140 MHz, with the same port budgets
+   * - Power, typical corner, spread-scene workload (revision A)
+     - 70.35 mW (run 38)
+     - 83.21 mW (run 47)
+
+The chip's clocks must meet the speed grade's periods, and its timing at the top
+must use the speed grade's models, since internal delays to and from the pins
+differ from the derivative's. The chip's power budget for the block rises with
+the frequency. Build the views with ``make VARIANT=140 views eco-b-views`` into
+``build/140/views`` and ``build/140/views_b``. As for the derivative, sign-off
+judges the layout under the RTL top's name, ``almada_tsdf``, and ``make views``
+checks that the delivered GDS equals it but for the top cell's name.
+
 Spares and metal-only changes
 -----------------------------
 
@@ -476,7 +517,8 @@ Power
 At the typical corner (1.20 V, 25 C), on the testbench's spread-scene workload at
 120 MHz and 60 MHz, revision A of release 1.2 draws 91.86 mW and revision B
 91.72 mW (sign-off run 32). The low-power derivative's revisions draw 70.35 mW
-and 70.17 mW (run 38). The activity covers 20.3 us of the run and comes from a
+and 70.17 mW (run 38). The 140 MHz speed grade's revisions draw 83.21 mW and
+82.96 mW at 140 MHz and 70 MHz (run 47), within its bound of 86.2 mW. The activity covers 20.3 us of the run and comes from a
 simulation without cell delays, so glitch power is left out.
 
 .. list-table::
@@ -486,26 +528,49 @@ simulation without cell delays, so glitch power is left out.
      - Release 1.2, revision A (run 34)
      - Derivative, revision A (run 38)
      - Derivative, revision B (run 38)
+     - Speed grade, revision A (run 47)
+     - Speed grade, revision B (run 47)
    * - SRAM macros
      - 58.23
      - 36.01
      - 35.90
+     - 42.03
+     - 41.90
    * - Registers
      - 17.85
      - 17.89
      - 17.83
+     - 21.02
+     - 20.94
    * - Clock network
      - 8.18
      - 8.39
      - 8.40
+     - 10.73
+     - 10.73
    * - Other logic
      - 7.60
      - 8.06
      - 8.05
+     - 9.43
+     - 9.39
    * - Total, of which leakage 0.015
      - 91.86
      - 70.35
      - 70.17
+     - 83.21
+     - 82.96
+   * - Energy over the workload
+     - 1,861.6 nJ
+     - 1,425.8 nJ
+     - 1,422.1 nJ
+     - 1,445.3 nJ
+     - 1,441.0 nJ
+
+The speed grade's workload window is 17.37 us against the derivative's 20.27 us,
+since the testbench's timing scales with its period. Its energy for the same work
+is 1.4% above the derivative's: the clock tree and the registers toggle at the
+higher rate, and repair at 7.142 ns gave 1.8% more cell area.
 
 Fill and density
 ----------------

@@ -734,8 +734,7 @@ live, and it keeps every cell, size and place that revision A's layout gave it.
   carry for a negative sum, and the carry or the tie for any other. That select
   then drives the result's multiplexer between the integer sum and the sum plus
   one. Forming both rounded results and letting the sign choose between them
-  last gave the same timing but 32 more multiplexers a lane, which took the
-  starting utilization in the derivative's core to 52.6% (run 43).
+  last takes 32 more multiplexers a lane for the same timing.
 
 The sign still comes from the integer sum. With an old weight of 2 and a new
 weight of 1 (factor 10922, difference 8192), an old distance of -2731 with a new
@@ -758,13 +757,19 @@ register drove the data and address selects of all ten banks, through 2.3 ns of
 wire and small buffers from the spine's east third. The speed grade gives each
 bank a copy of the flag. Each copy starts on its own value, which equals the
 flag's at every edge, so it takes the same next value, and the layout places it
-by its own bank. No port sees a difference, and the testbench asserts that every
+by its own bank. No port sees a difference, and an assertion in the engine checks in simulation that every
 copy follows the flag.
 
 The speed grade keeps the derivative's core of 2,546.40 x 1,591.38 um rather
-than sizing its own from its cells, which would be 4,286,426 um2 of die. Its
-synthesized cells and macros (2,124,348 um2) fill that core to 52.4%. Everything
-else is the derivative's: the outline of 2,606.88 x 1,629.18 um and
+than sizing its own from its cells, which would be 4,286,426 um2 of die.
+Synthesis is timed at 7.5 ns, and the layout is repaired and signed off at
+7.142 ns. Timed at 7.142 ns, synthesis gives 2,129,643 um2 of cells and macros,
+52.55% of that core, over the starting utilization of 52% (within half a point);
+at 7.5 ns it gives 2,121,665 um2, 52.36%. Layout repair closes the difference,
+since synthesis estimates the lanes' paths more than 1 ns slower than the routed
+layout turns out.
+
+Everything else is the derivative's: the outline of 2,606.88 x 1,629.18 um and
 its pins, the macro arrangement, scan and clock gating, the grid, fill, spares
 and revision B as a metal-only stepping. The power goal is 86.2 mW at the typical
 corner, the derivative's 70.35 mW scaled to 140 MHz with 5% added, so that the

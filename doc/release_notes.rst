@@ -1,6 +1,123 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 is commit 033aa9f. It adds a 140 MHz speed grade of the low-power
+derivative, ``almada_tsdf_140``, for a chip that needs more points per second
+from the scanner head. It keeps the derivative's ports, registers, memories,
+behaviour, outline and pins, so that a chip can take either part in the same
+place, and comes in the same two revisions. Releases 1.2 and 1.3 are unchanged:
+rebuilt with this release's scripts, their hand-off files equal
+``runs/manifest_1.2.tsv`` and ``runs/manifest_1.3.tsv``. The release run is run
+47 (run record *Release 1.4*), and the speed grade's records are *First
+placements, 140 MHz speed grade* and *Speed grade of 140 MHz, release 1.4*.
+
+Changes
+~~~~~~~
+
+* **Rounding.** The speed grade's multiply-add (``rtl_140/booth_mul_add.v``)
+  holds revision B's rounding in revision A, switched by the bias tie: the test
+  for an exact half comes from the operands' lowest set bits, the integer sum's
+  sign from a prefix tree of its own, and the sign chooses the select in one
+  gate. Revision B only ties the bias high, so its stage B is revision A's, and
+  setup repair times it with the bias high too (specification, *Rounding in the
+  speed grade*).
+* **Page flag.** Each bank takes its own copy of the brick engine's page flag
+  (``rtl_140/brick_engine.v``), placed by the bank. The derivative's worst path,
+  from that flag to the far banks' SRAM data, had +1.032 ns at 8.333 ns; the
+  engine's worst path now has +0.919 ns at 7.142 ns.
+* **Behaviour.** The speed grade matches release 1.2's RTL cycle for cycle at
+  every port over the full regression in both revisions (176,228 cycles each,
+  ``make VARIANT=140 cycle-match``), and the locked testbench runs unchanged.
+* **Outline.** The speed grade keeps the derivative's core (``FLOW_CORE_SIZE``),
+  and ``make lef-compare VARIANT=140`` checks its LEF against the derivative's
+  outline and pins (``runs/pins_1.3.tsv``). Synthesis is timed at 7.5 ns so that
+  its cells start at 52.4% of that core, and the layout is signed off at
+  7.142 ns.
+* **Flow.** The ready stage buffers input ports that repair left bare, and
+  routes again any net whose extracted wires fall apart
+  (``flow/split_nets.py``). The speed grade's fill keeps out of its guarded nets'
+  shadow on the neighbouring metal layers only. None of these changes the
+  layouts of releases 1.2 and 1.3.
+* **Build.** ``make VARIANT=140`` builds the speed grade into ``build/140``, and
+  ``make signoff VARIANT=140`` signs it off. CI runs the function checks and the
+  unit tests of the speed grade too.
+* **Corrections.** The derivative's deck configurations now name their own files
+  in their comments, and ``rtl_lp/voxel_sram.v`` and ``flow/macros_pairs.tcl``
+  open with their title alone; no line of code changed.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivative, A / B (run 38)
+     - Speed grade, A / B (run 47)
+   * - Sign-off with ``--release``
+     - PASS / PASS
+     - PASS / PASS
+   * - Core clock
+     - 8.333 ns (120 MHz)
+     - 7.142 ns (140 MHz)
+   * - Setup, slow corner, without fill
+     - +1.032 / +0.391 ns
+     - +0.316 / +0.316 ns
+   * - Hold, fast corner, without fill
+     - +0.033 / +0.033 ns
+     - +0.044 / +0.044 ns
+   * - Setup and hold with the delivered fill, grounded
+     - +0.977, +0.028 / +0.336, +0.027 ns
+     - +0.258, +0.037 / +0.258, +0.037 ns
+   * - Shortest period of the worst path
+     - 7.301 / 7.942 ns
+     - 6.826 / 6.826 ns
+   * - Power, typical corner (bound)
+     - 70.35 / 70.17 mW (73.5)
+     - 83.21 / 82.96 mW (86.2)
+   * - Energy over the spread-scene workload
+     - 1,425.8 / 1,422.1 nJ in 20.27 us
+     - 1,445.3 / 1,441.0 nJ in 17.37 us
+   * - Die, macro area
+     - 4,247,077 um2, 1,416,998 um2
+     - the same
+   * - Standard-cell area, placed instances
+     - 916,869 um2, 56,288
+     - 933,547 um2, 57,660
+   * - Logic cells from synthesis
+     - 40,724
+     - 42,388
+   * - Points per 1,000 cycles, spread scene
+     - 583 (69.96 M points/s)
+     - 583 (81.62 M points/s)
+   * - Repeated updates per 1,000 cycles
+     - 500 (60.0 M/s)
+     - 500 (70.0 M/s)
+   * - Revision B against A
+     - metal-only: 0 cells changed
+     - metal-only: 0 cells changed, GDS equal below Metal1
+
+Open
+~~~~
+
+* The speed grade's worst path is a voxelizer path (+0.316 ns), which the
+  synthesis at 7.5 ns leaves to the layout to repair.
+* Sign-off still lists three surviving mutants in the speed grade's rounding:
+  two in revision A, in logic that revision A's low bias holds constant, and one
+  in revision B that the locked testbench does not reach and the lane unit test
+  now kills (run record *Speed grade of 140 MHz, release 1.4*).
+* As for the derivative: sign-off judges the layout under ``almada_tsdf``, its
+  extraction leaves fill out, and TM2.c can be met only at the chip
+  (``tool:`` and deck rows in ``signoff/pending``, tried again in run 45).
+* From earlier releases: ``base_layers`` reads no GDS, one mutant of the queue
+  survives, the Murphi models cover the first release's loop forms, and the
+  timing models cannot carry budgets counted from the registers' mean clock
+  arrival. The speed grade's size is 42,388 logic cells, +37% on the first
+  estimate of 31,000.
+
 Release 1.3
 -----------
 

@@ -410,6 +410,86 @@ slow corners. Figures from the router's own estimate are marked "flow", those fr
      - 0; TM2.c on all four
      - 916,869 and 896,403
      - :doc:`release_1.3`
+   * - 40
+     - 10
+     - speed grade, first placement at 7.142 ns (tie test from the fraction rows)
+     - +0.567 (flow); bias high -0.541
+     - 0
+     -
+     - 0 (estimate)
+     -
+     -
+     - :doc:`first_placement_140`
+   * - 41
+     - 10
+     - speed grade, placement with the tie test from the operands
+     - +0.510 (flow); bias high +0.370
+     - 0
+     -
+     - 0 (estimate)
+     -
+     -
+     - :doc:`first_placement_140`
+   * - 42
+     - 10
+     - speed grade, placement with setup repaired with the bias high too
+     - +0.524 (flow); bias high +0.604
+     - 0
+     -
+     - 0 (estimate)
+     -
+     -
+     - :doc:`first_placement_140`
+   * - 43
+     - 10
+     - speed grade, first whole sign-off
+     - +0.554 (flow)
+     - 0
+     -
+     - 0
+     -
+     - 934,117
+     - :doc:`speed_grade`
+   * - 44
+     - 10
+     - speed grade in the derivative's core, whole sign-off
+     - +0.512 / +0.501 (sign-off)
+     - 0
+     - +0.031 / +0.031
+     - 0
+     - 0
+     - 932,872 / 932,872
+     - :doc:`speed_grade`
+   * - 45
+     - 10
+     - the two ``tool:`` rows tried again (fill extraction, LVS of a renamed GDS)
+     -
+     -
+     -
+     -
+     - LVS fails: no cell ``almada_tsdf``
+     -
+     - :doc:`speed_grade`
+   * - 46
+     - 10
+     - speed grade synthesized at 7.5 ns, both revisions with ``--record``
+     - +0.316 / +0.316 (sign-off)
+     - 0
+     - +0.044 / +0.044
+     - 0
+     - 0
+     - 933,538 / 933,538
+     - :doc:`speed_grade`
+   * - 47
+     - 10
+     - release 1.4: ``make signoff`` of all three designs from fresh clones of commit 033aa9f
+     - +0.316 / +0.316 (sign-off, speed grade)
+     - 0
+     - +0.044 / +0.044
+     - 0
+     - 0; TM2.c
+     - 933,547 / 933,547
+     - :doc:`release_1.4`
 
 The cycle match of the restructured RTL against the first release, and that of
 the low-power derivative against release 1.2, are recorded in :doc:`cycle_match`.

@@ -221,6 +221,8 @@ if {[llength $violators] > 0} {
 # Buffer the input ports that repair left bare
 # Sign-off wants a buffer between each switching port and its logic. In the speed grade, repair
 # after the tree took rst_reg_n's port buffer away, so each such port gets a buffer beside its pin.
+# An antenna diode on a port's net is no logic, and counting it as such added a buffer to releases
+# 1.2 and 1.3, whose rebuilt files then differed from their manifests.
 set bare_nets {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -229,7 +231,7 @@ foreach bterm [$block getBTerms] {
         continue
     }
     foreach term [[$bterm getNet] getITerms] {
-        if {[$term isInputSignal] && ![regexp {^sg13g2_(buf|dlygate)} [[[$term getInst] getMaster] getName]]} {
+        if {[$term isInputSignal] && ![regexp {^sg13g2_(buf|dlygate|antennanp)} [[[$term getInst] getMaster] getName]]} {
             lappend bare_nets [$bterm getNet]
             break
         }

@@ -757,8 +757,8 @@ register drove the data and address selects of all ten banks, through 2.3 ns of
 wire and small buffers from the spine's east third. The speed grade gives each
 bank a copy of the flag. Each copy starts on its own value, which equals the
 flag's at every edge, so it takes the same next value, and the layout places it
-by its own bank. No port sees a difference, and an assertion in the engine checks in simulation that every
-copy follows the flag.
+by its own bank. No port sees a difference, and an assertion in the engine
+checks in simulation that every copy follows the flag.
 
 The speed grade keeps the derivative's core of 2,546.40 x 1,591.38 um rather
 than sizing its own from its cells, which would be 4,286,426 um2 of die.

@@ -4,7 +4,7 @@ Release notes
 Release 1.4
 -----------
 
-Release 1.4 is commit 033aa9f. It adds a 140 MHz speed grade of the low-power
+Release 1.4 is commit 5ba0859. It adds a 140 MHz speed grade of the low-power
 derivative, ``almada_tsdf_140``, for a chip that needs more points per second
 from the scanner head. It keeps the derivative's ports, registers, memories,
 behaviour, outline and pins, so that a chip can take either part in the same
@@ -112,6 +112,10 @@ Open
 * As for the derivative: sign-off judges the layout under ``almada_tsdf``, its
   extraction leaves fill out, and TM2.c can be met only at the chip
   (``tool:`` and deck rows in ``signoff/pending``, tried again in run 45).
+* Run 47 ran on commit 033aa9f: the speed grade passed all 21 steps, and the
+  derivative and release 1.2's design every step but their manifests, which
+  5ba0859 mends (run record *Release 1.4*). The manifest rebuilds and the whole
+  ``make signoff`` of 5ba0859 have not been seen to finish.
 * From earlier releases: ``base_layers`` reads no GDS, one mutant of the queue
   survives, the Murphi models cover the first release's loop forms, and the
   timing models cannot carry budgets counted from the registers' mean clock

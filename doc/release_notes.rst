@@ -114,8 +114,9 @@ Open
   (``tool:`` and deck rows in ``signoff/pending``, tried again in run 45).
 * Run 47 ran on commit 033aa9f: the speed grade passed all 21 steps, and the
   derivative and release 1.2's design every step but their manifests, which
-  5ba0859 mends (run record *Release 1.4*). The manifest rebuilds and the whole
-  ``make signoff`` of 5ba0859 have not been seen to finish.
+  5ba0859 mends (run record *Release 1.4*). On fresh clones of 5ba0859 the three
+  designs rebuild to their manifests (run 48); its whole ``make signoff`` was not
+  run.
 * From earlier releases: ``base_layers`` reads no GDS, one mutant of the queue
   survives, the Murphi models cover the first release's loop forms, and the
   timing models cannot carry budgets counted from the registers' mean clock

@@ -490,6 +490,16 @@ slow corners. Figures from the router's own estimate are marked "flow", those fr
      - 0; TM2.c
      - 933,547 / 933,547
      - :doc:`release_1.4`
+   * - 48
+     - 10
+     - the three designs' hand-off files rebuilt from fresh clones of commit 5ba0859
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`release_1.4`
 
 The cycle match of the restructured RTL against the first release, and that of
 the low-power derivative against release 1.2, are recorded in :doc:`cycle_match`.

@@ -83,7 +83,15 @@ Each of those nets held a buffer and an antenna diode, which sign-off does not
 count as logic. Commit 5ba0859 counts no antenna diode as logic. On the released
 ``11_ready.def`` of both designs no port is then bare, and on the speed grade's
 routed layout rst_reg_n alone, as in run 47, so the speed grade's layout and
-``runs/manifest_1.4.tsv`` stand. The rebuild of all three designs' hand-off files
-from fresh clones of 5ba0859 against their manifests was started and had not
-finished when this record was written; the whole ``make signoff`` of 5ba0859 was
-not run. Both are open.
+``runs/manifest_1.4.tsv`` stand.
+
+Run 48 is ``make views eco-b-views manifest-compare THREADS=4`` for each design on
+fresh clones of 5ba0859, with an empty HOME:
+
+.. code-block:: text
+
+   manifest: PASS all 24 files equal runs/manifest_1.3.tsv byte for byte   (777 s)
+   manifest: PASS all 24 files equal runs/manifest_1.2.tsv byte for byte   (791 s)
+   manifest: PASS all 24 files equal runs/manifest_1.4.tsv byte for byte   (859 s)
+
+The whole ``make signoff`` of 5ba0859 was not run, and stays open.

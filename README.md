@@ -41,9 +41,10 @@ The derivative and release 1.2's design passed every step but the manifest
 comparison: the ready stage had counted an antenna diode on an AXI4-Lite input's
 net as logic and added a port buffer to each. Commit 5ba0859 counts no antenna
 diode as logic, which leaves the speed grade's layout as it was. The rebuild of
-the three designs' hand-off files from fresh clones of 5ba0859 against their
-manifests was started but had not finished when this record was written, and
-the whole `make signoff` of 5ba0859 was not run; both stay open.
+the three designs' hand-off files from fresh clones of 5ba0859 (run 48, `make
+views eco-b-views manifest-compare`) gave 24 of 24 files equal to
+`runs/manifest_1.2.tsv`, `runs/manifest_1.3.tsv` and `runs/manifest_1.4.tsv` for
+each design. The whole `make signoff` of 5ba0859 was not run and stays open.
 CI passed 16 of 16 checks in 1,004 s on a fresh clone of 033aa9f. The speed
 grade's records are [runs/speed_grade.rst](runs/speed_grade.rst) and
 [runs/first_placement_140.rst](runs/first_placement_140.rst).
@@ -124,8 +125,8 @@ the derivative's outline with its pins.
 
 Open (detail in the release notes):
 
-- Release 1.4: on commit 5ba0859, the manifest rebuilds of the three designs and
-  the whole `make signoff` have not been seen to finish (see above).
+- Release 1.4: the whole `make signoff` of commit 5ba0859 was not run; its three
+  designs rebuild to their manifests from fresh clones (run 48).
 - Derivative and speed grade: sign-off judges the layout under the RTL top's
   name, `almada_tsdf`, because its LVS finds the GDS cell by that name (runs 36
   and 45); the delivered views carry `almada_tsdf_lp` or `almada_tsdf_140`, and

@@ -3,7 +3,7 @@
 # top's name, almada_tsdf, which the testbench instantiates. The delivered views carry the cell name
 # almada_tsdf_lp, and make views checks that their GDS equals this one but for the top cell's name.
 
-include = "signoff/almada_tsdf.limits.toml"
+include = "signoff/almada_tsdf_lp.limits.toml"
 design = "design_lp.json"
 
 # Register clock beside the core clock

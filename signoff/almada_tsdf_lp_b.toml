@@ -1,6 +1,6 @@
 # Almada-TSDF low-power derivative, revision B sign-off
 
-include = "signoff/almada_tsdf.limits.toml"
+include = "signoff/almada_tsdf_lp.limits.toml"
 
 # Patched RTL, written beside the ECO's layout with the bench told to expect revision B
 design = "$eco/design_b.json"

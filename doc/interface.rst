@@ -141,16 +141,20 @@ ten banks, measured by the testbench as ``FIGURE points_per_kcycle``.
 Brick port
 ----------
 
-Outside a page operation ``brk_in_ready`` and ``brk_out_valid`` are low, and both
-fall within four cycles of the last beat. ``brk_in_ready`` stays low during a page
-out and ``brk_out_valid`` during a page in. During a
-page out, beat i of the output is the word at address i div ``BANKS`` of bank
-i mod ``BANKS``, for i from 0 to 512 x ``BANKS`` - 1, and beat 0 carries
-``brk_out_first``. During a page in, the block takes input beats, discards those
-before the first that carries ``brk_in_first``, and writes beat i to the same
-place. A swap does both: output beat i is the word before input beat i is
-written. The hub may hold ``brk_out_ready`` low or ``brk_in_valid`` low for any
-number of cycles in any beat. ``brk_in_first`` is ignored after beat 0.
+Outside a page operation ``brk_in_ready`` and ``brk_out_valid`` are low.
+``brk_in_ready`` stays low during a page out and ``brk_out_valid`` during a page
+in. Otherwise ``brk_in_ready`` first rises at the second edge after the edge at
+which the core starts the operation, and ``brk_out_valid`` at the seventh.
+``brk_in_ready`` falls at the edge that takes the last input beat and
+``brk_out_valid`` at the edge that transfers the last output beat, so no beat
+transfers after the last. During a page out, beat i of the output is the word at
+address i div ``BANKS`` of bank i mod ``BANKS``, for i from 0 to
+512 x ``BANKS`` - 1, and beat 0 carries ``brk_out_first``. During a page in, the
+block takes input beats, discards those before the first that carries
+``brk_in_first``, and writes beat i to the same place. A swap does both: output
+beat i is the word before input beat i is written. The hub may hold
+``brk_out_ready`` low or ``brk_in_valid`` low for any number of cycles in any
+beat. ``brk_in_first`` is ignored after beat 0.
 
 A brick word holds voxel 0 in bits 23:0 and voxel 1 in bits 47:24, each with the
 distance in bits 15:0, the weight in 21:16 and the camera mask in 23:22.
@@ -160,7 +164,8 @@ Registers
 
 Byte addresses on ``s_axi_awaddr`` and ``s_axi_araddr``. Bits 1:0 are ignored.
 Unmapped addresses read 0 and ignore writes. ``s_axi_wstrb`` selects the bytes
-written.
+written. A read returns each register, flag and counter as it stood just before
+the edge at which its address is taken.
 
 .. list-table::
    :header-rows: 1
@@ -182,10 +187,13 @@ written.
      - STATUS
      - RO, bit 3 W1C
      - 0
-     - bit 0 PAGE_BUSY; bit 1 EMPTY (skids, voxelizers, heads, queues and lanes
-       empty); bit 2 APPLIED (the core's copy is the registers' values); bit 3
-       REFUSED (a start was refused; write 1 to clear); bit 4 CORE_READY (the core
-       is out of reset)
+     - bit 0 PAGE_BUSY (1 from the edge at which the core starts an operation
+       until it ends, and 0 while a start waits for the drain); bit 1 EMPTY
+       (skids, voxelizers, heads, transport registers, queues and lanes hold no
+       point or update, and the brick engine's use of the lanes does not count);
+       bit 2 APPLIED (the core's copy is the registers' values); bit 3 REFUSED
+       (a start was refused; write 1 to clear); bit 4 CORE_READY (the core is
+       out of reset)
    * - 0x08
      - VOXEL_SHIFT
      - RW
@@ -229,7 +237,7 @@ written.
    * - 0x28
      - ID
      - RO
-     - 0x0A0A at ten banks
+     - 0x0A0A (revision A) or 0x0B0A (revision B) at ten banks
      - bits 7:0 ``BANKS``; bits 15:8 revision, 0x0A for A and 0x0B for B
 
 APPLIED is cleared by a write to any of 0x08 to 0x18, even of the same value or
@@ -239,9 +247,10 @@ own reset while the register file is out of reset. After both resets end
 together it therefore reads 0 until the next apply, although the core then
 holds the reset values, and STATUS reads 0x12 (EMPTY and CORE_READY) while the
 core is idle. The counters read 0 while the core is in reset. Unused register
-bits read 0. A start with PAGE_OP 0 runs an empty operation that ends at once,
-and PAGE_OP cannot change while START reads 1. VOXEL_SHIFT saturates on bits
-3:0 of the written value.
+bits read 0. A start with PAGE_OP 0 runs an empty operation. The core holds the
+point ports and drains the pipelines as for a page, then ends it without a beat.
+PAGE_OP cannot change while START reads 1, except by a register reset.
+VOXEL_SHIFT saturates on bits 3:0 of the written value.
 
 An apply is complete when the ports are released. A core reset clears a pending
 page request without setting REFUSED.
@@ -271,13 +280,16 @@ Where requests meet
      - Stays pending and is served after the reset.
    * - Page start during traffic
      - The operation starts when the pipelines are empty, so every point
-       accepted before ``ready`` fell is in the volume before beat 0.
+       accepted before ``ready`` fell is in the volume before beat 0. The
+       request is pending until the edge at which the core starts the
+       operation, and the operation runs from that edge.
    * - Page start while a page operation is pending or runs, or while the core
        is in reset
      - Refused. STATUS.REFUSED is set and the pending or running operation
        continues.
    * - Apply and page start pending together
-     - The apply is served first.
+     - The apply is served first. An apply written at the edge at which the
+       core starts the operation, or later, is served after the last beat.
    * - Apply requested while a page operation runs
      - The apply is served after the last beat, before the ports are released,
        so ``pt0_ready`` and ``pt1_ready`` stay low from the page through the

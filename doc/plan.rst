@@ -405,8 +405,9 @@ The brick engine runs one page operation at a time, requested by writing
 (read, then write, each word).
 
 1. The core holds both point ports off, like an apply.
-2. It starts once both ``ready`` outputs have been low for a whole cycle and the
-   skids, voxelizers, heads, transport registers, queues and lanes are all empty.
+2. It starts the operation at one edge, once both ``ready`` outputs have been low
+   for a whole cycle and the skids, voxelizers, heads, transport registers,
+   queues and lanes are all empty.
 3. It visits word address 0 in banks 0 to ``BANKS`` - 1, then address 1, and so
    on: beat i is address i div ``BANKS`` in bank i mod ``BANKS``, from 0 to
    512 x ``BANKS`` - 1. At most one word moves each cycle, so a bank is touched at
@@ -468,13 +469,17 @@ been low for three edges of its clock.
 
 A core reset alone clears the skids, voxelizers, router, queues, lanes, brick
 engine, counters and control, drops ``pt0_ready``, ``pt1_ready``, ``brk_in_ready``
-and ``brk_out_valid``, and aborts a page operation. The SRAMs keep their contents,
-and each word holds either its old value or a completed update. A pending apply
-stays pending and is served after the reset. A pending page request is cleared.
+and ``brk_out_valid``, and aborts a page operation. A point taken at the edge at
+which the core reset takes effect is lost with the pipelines' contents. The SRAMs
+keep their contents, and each word holds either its old value or a completed
+update. A pending apply stays pending and is served after the reset. A pending
+page request is cleared.
 
 A register reset alone returns the registers to their reset values and clears a
 pending apply or page request, and the AXI4-Lite port accepts nothing until it
-ends. A page operation that is running completes.
+ends. A page operation that the core starts at or before the edge at which the
+register reset takes effect runs to its end. Until it ends, ``CTRL.START`` and
+``STATUS.PAGE_BUSY`` read 1 and ``CTRL.PAGE_OP`` reads 0.
 
 Modes
 -----
@@ -549,8 +554,9 @@ ceil(``BANKS`` / 2) macros, long edge east to west, facing their lane channels i
 pairs. The spine between the columns holds the voxelizers under their north pins,
 the router and the brick engine. Each lane lies in its channel against its
 macro's pins. Signals route on Metal2 to Metal5, and only Metal5 crosses a macro.
-The grid has Metal1 rails, Metal5 stripes east to west and TopMetal1 stripes north
-to south with the supply pins. TopMetal2 stays empty for the chip.
+The grid joins Metal1 rails to TopMetal1 stripes north to south, which carry the
+supply pins. Metal5 stripes run east to west over each SRAM and cross its Metal4
+supply pins. TopMetal2 stays empty for the chip.
 
 Low-power derivative
 --------------------

@@ -23,7 +23,7 @@ SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
 RTL_FOLDERS = $(sort $(patsubst %/,%,$(dir $(RTL_FILES))))
 
 .PHONY: all test ci model-test cycle-match cycle-match-bad cycle-match-lp cycle-match-lp-bad loop-paths congestion-map check-floorplan-pairs-bad bench signoff help check-placed check-placed-bad \
-	antenna-strict antenna-strict-a antenna-strict-b antenna-strict-bad cycle-match-140 cycle-match-140-bad lef-compare lef-compare-bad
+	antenna-strict antenna-strict-a antenna-strict-b antenna-strict-bad reset-clear-timing reset-clear-timing-bad cycle-match-140 cycle-match-140-bad lef-compare lef-compare-bad
 
 all: place
 
@@ -199,6 +199,63 @@ check-placed-bad: place
 		echo "check-placed-bad: the check failed as it must"; \
 	fi
 
+# Reset paths through the flops' clears
+# Each revision is timed in both modes at the slow and fast corners, a session each, from its routed
+# DEF and sign-off's parasitics, with the timer's preset and clear arcs enabled. The verdict fails
+# on a negative slack at an SRAM's enables or address or at a register of the other clock, on a kind
+# of path that the design has but a session did not find, and on a missing or unfinished session.
+RESET_CLEAR_DIR ?= $(BUILD_DIR)/reset_clear
+RESET_CLEAR_SPEF_A ?= $(BUILD_DIR)/signoff/$(SIGNOFF_NAME)/parasitics
+RESET_CLEAR_SPEF_B ?= $(BUILD_DIR)/signoff/$(SIGNOFF_NAME)_b/parasitics
+
+# $(1) routed DEF, $(2) parasitics folder, $(3) output folder, $(4) label, $(5) settings of the sessions
+define reset_clear_run
+	@rm -rf $(3)
+	@mkdir -p $(3)
+	@echo "reset_clear: $(4): timing $(1) with the parasitics in $(2), logs in $(3)"
+	@for mode in func shift; do \
+		for corner in slow fast; do \
+			spef=$$(ls $(2)/$$corner*.spef 2>/dev/null | head -n 1); \
+			RESET_TIMING_DEF=$(1) RESET_TIMING_SPEF=$$spef RESET_TIMING_MODE=$$mode RESET_TIMING_CORNER=$$corner \
+				RESET_TIMING_OUT=$(3)/$${mode}_$$corner $(5) $(EXTRACT) scripts/reset_clear_timing.tcl \
+				> $(3)/$${mode}_$$corner.log 2>&1 & \
+		done; \
+	done; wait
+endef
+
+.PHONY: reset-clear-timing reset-clear-timing-bad
+reset-clear-timing:
+	$(call reset_clear_run,$(FLOW_DIR)/$(FINAL_STAGE).def,$(RESET_CLEAR_SPEF_A),$(RESET_CLEAR_DIR)/a,A)
+	$(call reset_clear_run,$(ECO_B_DIR)/eco_b.def,$(RESET_CLEAR_SPEF_B),$(RESET_CLEAR_DIR)/b,B)
+	@status=0; \
+	python3 scripts/reset_clear_timing.py --label A $(RESET_CLEAR_DIR)/a || status=1; \
+	python3 scripts/reset_clear_timing.py --label B $(RESET_CLEAR_DIR)/b || status=1; \
+	exit $$status
+
+# Show that the reset timing fails on revision A with a late reset and with the clear arcs off
+# The late case gives the core reset synchronizer a clock-to-output delay of 6 ns, as a reset tree
+# that slow would; with the arcs off, as the timer has them by default, no path passes the clears.
+reset-clear-timing-bad:
+	$(call reset_clear_run,$(FLOW_DIR)/$(FINAL_STAGE).def,$(RESET_CLEAR_SPEF_A),$(RESET_CLEAR_DIR)/late,late,RESET_TIMING_SDC=tests/cases/reset_clear_late.sdc)
+	$(call reset_clear_run,$(FLOW_DIR)/$(FINAL_STAGE).def,$(RESET_CLEAR_SPEF_A),$(RESET_CLEAR_DIR)/arcs_off,arcs-off,RESET_TIMING_ARCS=0)
+	@failed=0; \
+	if python3 scripts/reset_clear_timing.py --label late $(RESET_CLEAR_DIR)/late > $(RESET_CLEAR_DIR)/late.log 2>&1; then \
+		echo "reset-clear-timing-bad: the check passed a late reset"; failed=1; \
+	elif grep -q '^reset_clear: late FAIL func mode, setup at the slow corner, core reset to sram_control: -' $(RESET_CLEAR_DIR)/late.log; then \
+		echo "reset-clear-timing-bad: the check failed on the late reset, as it must"; \
+	else \
+		echo "reset-clear-timing-bad: the check failed, but not on the late reset's setup"; failed=1; \
+	fi; \
+	if python3 scripts/reset_clear_timing.py --label arcs-off $(RESET_CLEAR_DIR)/arcs_off > $(RESET_CLEAR_DIR)/arcs_off.log 2>&1; then \
+		echo "reset-clear-timing-bad: the check passed with the clear arcs off"; failed=1; \
+	elif grep -q '^reset_clear: arcs-off FAIL func mode at the slow corner: the clear arcs were not enabled' $(RESET_CLEAR_DIR)/arcs_off.log && \
+		grep -q '^reset_clear: arcs-off FAIL func mode, setup at the slow corner, core reset to sram_control: no path found' $(RESET_CLEAR_DIR)/arcs_off.log; then \
+		echo "reset-clear-timing-bad: the check failed with the clear arcs off, as it must"; \
+	else \
+		echo "reset-clear-timing-bad: the check failed, but not on the disabled arcs"; failed=1; \
+	fi; \
+	exit $$failed
+
 # Antenna check of both delivered GDS files with the kit's deck made strict
 # A net counts as protected only through a diode joined to the gate on the layer being judged
 # (scripts/antenna_strict.sh). Each revision takes about 13 minutes.
@@ -246,6 +303,8 @@ help:
 	@echo "make base-layers  both delivered GDS files compared below Metal1"
 	@echo "make antenna-strict  both delivered GDS files under the kit's antenna deck made strict"
 	@echo "make antenna-strict-bad  the strict antenna check on a long strip, which must fail"
+	@echo "make reset-clear-timing  both revisions' reset paths through the flops' clears, after make signoff"
+	@echo "make reset-clear-timing-bad  the reset timing on a late reset and with the clear arcs off, which must fail"
 	@echo "make base-layers-bad  the comparison on a GDS with an added Activ box, which must fail"
 	@echo "make eco-b-signoff  whole sign-off of revision B"
 	@echo "make signoff      both revisions to GDS, their sign-off and the project's own checks"

@@ -126,6 +126,9 @@ step signoff signoff_both
 deck_start
 antenna_start
 
+# Time both revisions' reset paths through the flops' clears, and show the check failing
+step reset-clear make reset-clear-timing reset-clear-timing-bad THREADS="$THREADS" VARIANT="$VARIANT"
+
 # Time both revisions with the fill that their GDS carries, and show the check failing on a miss
 step fill-timing make fill-timing eco-b-fill-timing fill-timing-bad THREADS="$THREADS" VARIANT="$VARIANT"
 

@@ -12,7 +12,7 @@ BUILD_DIR = build
 SRAM_MASTER = RM_IHPSG13_1P_512x64_c2_bm_bist
 VIEW_CELL = almada_tsdf
 SIGNOFF_NAME = almada_tsdf
-DESIGN_MANIFEST = runs/manifest_1.2.tsv
+DESIGN_MANIFEST = runs/manifest_1.5.tsv
 DOC_PICTURE = doc/layout.png
 else ifeq ($(VARIANT),lp)
 DESIGN_JSON = design_lp.json
@@ -20,7 +20,7 @@ BUILD_DIR = build/lp
 SRAM_MASTER = RM_IHPSG13_1P_256x48_c2_bm_bist
 VIEW_CELL = almada_tsdf_lp
 SIGNOFF_NAME = almada_tsdf_lp
-DESIGN_MANIFEST = runs/manifest_1.3.tsv
+DESIGN_MANIFEST = runs/manifest_1.5_lp.tsv
 DOC_PICTURE = doc/layout_lp.png
 else ifeq ($(VARIANT),140)
 DESIGN_JSON = design_140.json
@@ -28,7 +28,7 @@ BUILD_DIR = build/140
 SRAM_MASTER = RM_IHPSG13_1P_256x48_c2_bm_bist
 VIEW_CELL = almada_tsdf_140
 SIGNOFF_NAME = almada_tsdf_140
-DESIGN_MANIFEST = runs/manifest_1.4.tsv
+DESIGN_MANIFEST = runs/manifest_1.5_140.tsv
 DOC_PICTURE = doc/layout_140.png
 CORE_PERIOD_NS = 7.142
 # Keep the derivative's core, and keep the fill out of the guarded nets' shadow on the neighbouring

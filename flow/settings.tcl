@@ -216,6 +216,32 @@ proc load_routed {spef_prefix {corners {slow fast}}} {
     }
 }
 
+# Time the paths behind the reset clears
+# The timer stops a path at a flop's clear pin unless preset and clear arcs are enabled, so repair
+# never saw how late a reset's clears reach the SRAMs, the ports and the other clock's registers.
+# With the arcs on, the registers and clock gates of the cleared flop's own clock are left out
+# behind the clears, because each is either held in the same reset or holds data that no valid flag
+# qualifies until after the reset. The SRAMs' data and bit mask are left out too, since an SRAM
+# ignores them at an edge at which its enable is low, and so are the scan chains' ends.
+proc time_reset_clears {} {
+    set ::sta_preset_clear_arcs_enabled 1
+    set macros [macro_masters]
+    set srams [get_cells -filter "ref_name =~ RM_IHPSG13_1P_*"]
+    set sram_data [get_pins -of_objects $srams -filter "name =~ A_DIN* || name =~ A_BM*"]
+    set scan_outputs [get_ports -quiet scan_out*]
+    foreach clock [list $::core_clock $::register_file_clock] {
+        set registers {}
+        foreach cell [all_registers -cells -clock $clock] {
+            if {[get_property $cell ref_name] ni $macros} {
+                lappend registers $cell
+            }
+        }
+        set clears [get_pins -of_objects $registers -filter "name == RESET_B"]
+        set inputs [get_pins -of_objects $registers -filter "name == D || name == SCD || name == SCE || name == GATE"]
+        set_false_path -through $clears -to [concat $inputs $sram_data $scan_outputs]
+    }
+}
+
 # Read a stage's database with both timing corners
 # The slow corner times setup and the fast corner hold, each with its own cell and SRAM libraries.
 # Behind a built tree the constraints count port budgets from the registers' mean clock arrival.
@@ -236,6 +262,7 @@ proc read_stage_corners {stage {tree_built 0}} {
     if {$tree_built} {
         set_propagated_clock [all_clocks]
     }
+    time_reset_clears
 }
 
 # Read a stage's database with its libraries
@@ -250,6 +277,7 @@ proc read_stage {stage {timing 0}} {
         set ::env(SIGNOFF_MODE) func
         read_sdc $::sdc_file
         source $::platform/setRC.tcl
+        time_reset_clears
     }
 }
 

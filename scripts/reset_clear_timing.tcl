@@ -1,9 +1,9 @@
 # Reset paths through the flops' clears
 
 # A reset synchronizer's output clears flops asynchronously at an edge of its own clock, and their
-# outputs then change on the way to the SRAMs, the other clock's registers and the rest of the
-# logic. The timer stops a path at a clear pin unless preset and clear arcs are enabled, so this
-# session enables them and times the paths that run on through a flop's RESET_B to its Q.
+# outputs then change on the way to the SRAMs, the ports and the other clock's registers. The timer
+# stops a path at a clear pin unless preset and clear arcs are enabled, so this session enables them
+# and times the paths that run on through a flop's RESET_B to its Q.
 #
 # One mode at one corner, in a session of its own, as sign-off times them: the routed DEF, the
 # corner's libraries, sign-off's parasitics of the corner and the committed constraints with
@@ -89,30 +89,31 @@ foreach port [all_outputs] {
 }
 puts "reset_clear: $mode $corner [llength $outputs] output ports"
 
-# Report the worst path of each side to each kind of endpoint
-proc worst {label side args} {
-    set ends [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack {*}$args]
+# Report the worst paths of one side to one kind of endpoint
+proc worst {prefix kind side args} {
     set check [dict get {max setup min hold} $side]
+    report_checks -path_delay $side -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
+        -fields {cap slew} -digits 4 {*}$args > $::out.[lindex $prefix 2].$kind.$check.rpt
+    set ends [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack {*}$args]
     if {[llength $ends] == 0} {
-        puts "reset_clear: $label $check none"
+        puts "reset_clear: $prefix $kind $check none"
         return
     }
     set path_end [lindex $ends 0]
     set endpoint [get_full_name [get_property $path_end endpoint]]
-    puts [format "reset_clear: %s %s %.4f %s" $label $check [get_property $path_end slack] $endpoint]
+    puts [format "reset_clear: %s %s %s %.4f %s" $prefix $kind $check [get_property $path_end slack] $endpoint]
 }
 
+# Time each reset's paths through the clears
 dict for {name start_other} $starts {
     lassign $start_other start other
-    set through [list -through $clear_pins -through $flop_outputs]
+    set prefix "$mode $corner $name"
+    set through [list -from $start -through $clear_pins -through $flop_outputs]
     foreach side {max min} {
-        set prefix "$mode $corner $name"
-        worst "$prefix sram_control" $side -from $start {*}$through -to $sram_controls
-        worst "$prefix other_clock" $side -from $start {*}$through -to [get_clocks $other]
-        worst "$prefix ports" $side -from $start {*}$through -to $outputs
-        worst "$prefix sram_data" $side -from $start {*}$through -to $sram_data
-        report_checks -path_delay $side -from $start {*}$through -group_path_count 10 -endpoint_path_count 1 \
-            -sort_by_slack -fields {cap slew} -digits 4 > $out.$name.[dict get {max setup min hold} $side].rpt
+        worst $prefix sram_control $side {*}$through -to $sram_controls
+        worst $prefix other_clock $side {*}$through -to [get_clocks $other]
+        worst $prefix ports $side {*}$through -to $outputs
+        worst $prefix sram_data $side {*}$through -to $sram_data
     }
 }
 puts "reset_clear: $mode $corner done"

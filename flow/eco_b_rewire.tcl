@@ -410,11 +410,18 @@ proc rewire_revision_b {} {
         puts "eco_b: lane $prefix, carry from [$carry_driver getName]"
 
         # Find the sign of the integer sum, by whose driver the select's spares stand
-        set width 0
-        while {[$block findNet "${fold}integer_sum\\\[$width\\\]"] ne "NULL"} {
-            incr width
+        # Placement keeps the sign's net, but repair may remove the nets of lower bits, so the sign
+        # is the highest bit whose net is left, not the last one before a gap.
+        set sign NULL
+        for {set bit 0} {$bit < 64} {incr bit} {
+            set net [$block findNet "${fold}integer_sum\\\[$bit\\\]"]
+            if {$net ne "NULL"} {
+                set sign $net
+            }
         }
-        set sign [$block findNet "${fold}integer_sum\\\[[expr {$width - 1}]\\\]"]
+        if {$sign eq "NULL"} {
+            error "eco_b: ${fold}integer_sum is not kept"
+        }
         set anchor [eco_net_driver $sign]
 
         # Move the carry onto a net of its own

@@ -78,35 +78,35 @@ almada_tsdf_lp,bench_points_per_kcycle,583
 almada_tsdf_lp,bench_repeat_updates_per_kcycle,500
 almada_tsdf_lp,bench_workload_end_ns,65685
 almada_tsdf_lp,bench_workload_start_ns,45419
-almada_tsdf_lp,cell_area_um2,922276
+almada_tsdf_lp,cell_area_um2,922299
 almada_tsdf_lp,core_area_um2,4.05229e+06
 almada_tsdf_lp,die_area_um2,4.24708e+06
 almada_tsdf_lp,excepted_endpoints,8
 almada_tsdf_lp,exceptions,7
-almada_tsdf_lp,hold_slack_ns,0.041857
+almada_tsdf_lp,hold_slack_ns,0.041384
 almada_tsdf_lp,max_delays_ns,24.999
 almada_tsdf_lp,period_ns,8.333
-almada_tsdf_lp,power_mw,70.1071
-almada_tsdf_lp,setup_slack_ns,1.29482
+almada_tsdf_lp,power_mw,70.1067
+almada_tsdf_lp,setup_slack_ns,1.29479
 almada_tsdf_lp,synth_cells,42618
 almada_tsdf_lp,timed_endpoints,41060
-almada_tsdf_lp,wire_length_um,3.54974e+06
+almada_tsdf_lp,wire_length_um,3.54975e+06
 almada_tsdf_lp_b,bench_cycles,14382
 almada_tsdf_lp_b,bench_points_per_kcycle,583
 almada_tsdf_lp_b,bench_repeat_updates_per_kcycle,500
 almada_tsdf_lp_b,bench_workload_end_ns,65685
 almada_tsdf_lp_b,bench_workload_start_ns,45419
-almada_tsdf_lp_b,cell_area_um2,922276
+almada_tsdf_lp_b,cell_area_um2,922299
 almada_tsdf_lp_b,core_area_um2,4.05229e+06
 almada_tsdf_lp_b,die_area_um2,4.24708e+06
 almada_tsdf_lp_b,eco_instances,0
 almada_tsdf_lp_b,excepted_endpoints,8
 almada_tsdf_lp_b,exceptions,7
-almada_tsdf_lp_b,hold_slack_ns,0.04195
+almada_tsdf_lp_b,hold_slack_ns,0.040912
 almada_tsdf_lp_b,max_delays_ns,24.999
 almada_tsdf_lp_b,period_ns,8.333
-almada_tsdf_lp_b,power_mw,70.1724
-almada_tsdf_lp_b,setup_slack_ns,0.429595
+almada_tsdf_lp_b,power_mw,69.924
+almada_tsdf_lp_b,setup_slack_ns,0.462649
 almada_tsdf_lp_b,synth_cells,42940
 almada_tsdf_lp_b,timed_endpoints,41060
-almada_tsdf_lp_b,wire_length_um,3.57572e+06
+almada_tsdf_lp_b,wire_length_um,3.57569e+06

@@ -22,6 +22,10 @@ VIEW_CELL = almada_tsdf_lp
 SIGNOFF_NAME = almada_tsdf_lp
 DESIGN_MANIFEST = runs/manifest_1.5_lp.tsv
 DOC_PICTURE = doc/layout_lp.png
+# Keep the fill out of the guarded nets' shadow on the neighbouring metal layers only
+# On release 1.5's layout the guard holds 5,293 nets, against 1,955 before, and their shadow on
+# every layer left TopMetal1 at 23.93%, under the kit's 25%.
+FILL_ARGS = --shadow-layers 1
 else ifeq ($(VARIANT),140)
 DESIGN_JSON = design_140.json
 BUILD_DIR = build/140

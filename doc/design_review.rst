@@ -117,8 +117,11 @@ their number in the runs table.
        window.
      - high
      - Both resets are synchronized in assertion and release; the copy happens
-       only in a cycle with the request still set.
-     - bench ``reset_core``, ``reset_reg``, sign-off timing (run 6)
+       only in a cycle with the request still set. The paths through the clears
+       meet setup and hold at the SRAM controls, the ports and the other clock's
+       registers.
+     - bench ``reset_core``, ``reset_reg``; ``make reset-clear-timing`` on both
+       revisions of the three designs (runs 49 and 52)
    * - S3
      - A tie flag that toggles on every contested grant locks to the lane's
        pop parity, so one camera never advances.

@@ -481,6 +481,15 @@ ends. A page operation that the core starts at or before the edge at which the
 register reset takes effect runs to its end. Until it ends, ``CTRL.START`` and
 ``STATUS.PAGE_BUSY`` read 1 and ``CTRL.PAGE_OP`` reads 0.
 
+The clears of a reset that takes effect at one edge settle before the next edge.
+The paths from each synchronizer through the clears meet setup and hold at the
+SRAMs' enables, write enable and address, at the ports and at the other clock's
+registers, so no SRAM access, port transfer or sampled flag sees a clear that is
+still changing. The SRAMs' data and bit mask are not held to this, because the
+enable is already low at that edge. Neither are the registers and clock gates of
+the reset's own clock, which are held in the reset or hold data that no valid
+flag qualifies until after it.
+
 Modes
 -----
 

@@ -1,6 +1,101 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 lays out all three designs again, so that a reset's clears meet
+timing at the SRAMs, the ports and the other clock's registers. Their RTL,
+behaviour, ports, outlines and pins are those of releases 1.2, 1.3 and 1.4, and
+each comes in the same two revisions. The hand-off files of every design change
+and are listed in ``runs/manifest_1.5.tsv``, ``runs/manifest_1.5_lp.tsv`` and
+``runs/manifest_1.5_140.tsv``. The release runs are runs 51 to 53 (run records
+*Reset timing through the clears, release 1.5* and *Release 1.5*).
+
+Changes
+~~~~~~~
+
+* **Reset timing.** ``make reset-clear-timing`` times the paths from each reset
+  synchronizer through the flops' clears, which sign-off's timer does not, to the
+  SRAMs' enables, write enable and address, the ports and the other clock's
+  registers, in both modes at the slow and fast corners on sign-off's
+  parasitics. Release 1.4's layouts missed setup there by up to 3.04 ns. The
+  flow's repair now sees these paths, and every design and revision meets them.
+  ``make signoff`` runs the check and its failing twin.
+* **Derivative's power bound.** Both derivative configurations include
+  ``signoff/almada_tsdf_lp.limits.toml``, whose ``power_mw`` goal of at most
+  73.5 mW sign-off's ``goals`` now judge. Before, they included the release
+  design's limits, which have no power goal.
+* **Revision B ECO.** The ECO takes the highest bit of the integer sum whose net
+  is left as its sign. On the new derivative layout, repair had removed the nets
+  of some lower bits, and the ECO's earlier count stopped at the first gap, so
+  revision B's netlist was unequal to the patched RTL in four lanes.
+* **Derivative's fill.** The derivative's fill keeps out of the guarded nets'
+  shadow on the neighbouring metal layers only, as the speed grade's does. Its
+  new layout guards 5,293 nets, and their shadow on every layer left TopMetal1
+  at 23.93%, under the kit's 25%.
+* **Documents.** The interface and the specification state when a page request
+  stops being pending, what CTRL, STATUS and EMPTY read around a register reset
+  and a page operation, when the brick handshake falls, the edge at which a
+  register read samples, the empty operation's drain, revision B's ID value and
+  the power grid's layers.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2 design, A / B
+     - Derivative, A / B
+     - Speed grade, A / B
+   * - Sign-off with ``--release``
+     - PASS / PASS
+     - PASS / PASS
+     - PASS / PASS
+   * - Setup, slow corner, without fill
+     - +0.904 / +0.234 ns
+     - +1.295 / +0.463 ns
+     - +0.386 / +0.386 ns
+   * - Hold, fast corner, without fill
+     - +0.031 / +0.031 ns
+     - +0.041 / +0.041 ns
+     - +0.041 / +0.041 ns
+   * - Setup and hold with the delivered fill, grounded
+     - +0.883, +0.029 / +0.205, +0.028 ns
+     - +0.923, +0.034 / +0.372, +0.032 ns
+     - +0.371, +0.046 / +0.371, +0.046 ns
+   * - Reset paths through the clears, worst judged setup
+     - +1.435 / +1.435 ns
+     - +1.670 / +1.668 ns
+     - +0.498 / +0.499 ns
+   * - Power, typical corner (bound)
+     - 91.32 / 91.19 mW
+     - 70.11 / 69.92 mW (73.5)
+     - 83.49 / 83.24 mW (86.2)
+   * - Standard-cell area, placed instances
+     - 894,035 um2, 53,499
+     - 922,299 um2, 57,006
+     - 943,421 um2, 59,233
+
+Open
+~~~~
+
+* Runs 52 and 53 ran in the working tree on commits 540ca63, 29dae07 and
+  ef6225c, not on fresh clones of the release commit (run record *Release 1.5*).
+* The reset check reports the SRAMs' data and bit mask without judging them,
+  because an SRAM ignores them while its enable is low; through the clears they
+  miss setup by up to 4.24 ns. It does not time the registers and clock gates of
+  a reset's own clock through its clears. It reads sign-off's parasitics, which
+  leave fill out, and the grounded-fill bound does not time the paths through
+  the clears.
+* The derivative's hold repair finds revision B's cone by a count that stops at
+  the first gap in the integer sum's nets, so in four lanes it starts below the
+  sign. Mending it would move the speed grade's layout too.
+* Release 1.4's open items stand, but for revision B of release 1.2's design,
+  whose worst path now carries no delay cell of revision A.
+
 Release 1.4
 -----------
 

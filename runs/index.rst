@@ -500,6 +500,56 @@ slow corners. Figures from the router's own estimate are marked "flow", those fr
      -
      -
      - :doc:`release_1.4`
+   * - 49
+     - 10
+     - reset paths through the clears timed on release 1.4's layouts of all three designs
+     - -0.897, -0.290, -3.042 (reset paths, sign-off parasitics)
+     -
+     - +0.399 or more
+     -
+     -
+     -
+     - :doc:`reset_clear_timing`
+   * - 50
+     - 10
+     - three trials of repair that sees the paths through the clears, all three designs to ``11_ready``
+     - +1.574, +1.670, +0.498 (reset paths, flow)
+     -
+     -
+     - 2 in the first trial, then 0
+     -
+     -
+     - :doc:`reset_clear_timing`
+   * - 51
+     - 10
+     - new layouts of all three designs, sign-off with ``--record``; derivative's revision B ECO mended
+     - +0.904 / +0.234, +1.295 / +0.463, +0.386 / +0.386 (sign-off)
+     - 0
+     - +0.031, +0.041, +0.041
+     - 0
+     - 0 (speed grade, A)
+     - 894,035, 922,299, 943,421
+     - :doc:`release_1.5`
+   * - 52
+     - 10
+     - release 1.5: ``make signoff`` of all three designs; the derivative failed density and TM1.c
+     - +0.904 / +0.234, +1.295 / +0.463, +0.386 / +0.386 (sign-off)
+     - 0
+     - +0.031, +0.041, +0.041
+     - 0
+     - 0; TM2.c, and TM1.c on the derivative's revision A
+     - 894,035, 922,299, 943,421
+     - :doc:`release_1.5`
+   * - 53
+     - 10
+     - the derivative's ``make signoff`` again, with its fill out of the guarded nets' shadow on the neighbouring layers only
+     - +1.295 / +0.463 (sign-off)
+     - 0
+     - +0.041 / +0.041
+     - 0
+     - 0; TM2.c
+     - 922,299 / 922,299
+     - :doc:`release_1.5`
 
 The cycle match of the restructured RTL against the first release, and that of
 the low-power derivative against release 1.2, are recorded in :doc:`cycle_match`.

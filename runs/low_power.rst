@@ -83,7 +83,12 @@ cell delays.
      - 1,422.1 nJ
 
 The macros draw 38% less, as the Liberty figures foretold, and the whole block
-23.4% less than release 1.2's revision A, inside the bound of 73.5 mW. The
+23.4% less than release 1.2's revision A, inside the bound of 73.5 mW. Until
+release 1.5 no check judged that bound, because both configurations included
+the release design's limits, which have no power goal. They now include
+``signoff/almada_tsdf_lp.limits.toml``, and sign-off's ``goals`` judge
+``power_mw`` against 73.5 mW: release 1.5's layouts draw 70.11 and 69.92 mW
+(run 52). The
 select register and the 48-bit multiplexer of each bank, and the longer clock
 tree to twenty macros, add 0.9 mW in the other parts.
 
